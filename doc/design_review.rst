@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. Each fault below was shown with a worked case,
+and the plan was changed as the fix column says. A second review of the plan
+added the rows S1 to S5. The last column names the test or run that covers
+each row, and the state column says whether it has run on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - ``lane_ready`` was registered while the stage hold followed
+       ``req_ready`` in the same cycle, so a pass taken in a cycle of back
+       pressure was held in no register and lost (39 of 1,961 passes at 1 in
+       50 back pressure).
+     - high
+     - input skid register ahead of T1, bypassed when empty; two-entry L1
+       queue per SM, so grants and ``req_ready`` come from registers
+     - bench run ``backpressure`` (every pass checked against the requests
+       out); figure ``line_stream_cycles``
+     - open
+   * - R2
+     - with every stage gated on advance and synchronous resets, a reset
+       during a full stall cleared no valid bit, and stale requests left after
+       reset
+     - high
+     - gate enable is advance OR reset; valid bits and holding occupancy on the
+       ungated clock
+     - bench run ``reset`` (core reset during a full stall, no
+       ``l1_req_valid`` until a new pass); four-state simulation; gate-level
+       runs from random starts
+     - open
+   * - R3
+     - the pending-table port had no ready, so a read during reset, BIST or
+       shift was dropped
+     - high
+     - ``pt_rd_ready``, a register, low in reset, BIST and shift
+     - bench runs ``reset`` and ``bist`` (reads held high through both)
+     - open
+   * - R4
+     - the skew budget left out OCV, giving 118 to 140 ps across tiles against
+       100 ps
+     - high
+     - trunk to the middle of the column, then a balanced binary tree with
+       equal branches; nominal budget 300, 210, 20 and 40 ps
+     - flat timing script (insertion and skew with derates at every corner)
+     - not built
+   * - R5
+     - tiles flush with the west and south edges left no site for port
+       buffers or the clock root
+     - high
+     - west strip of about 4 um and south strip of about 5 um
+     - top floorplan check script; sign-off electrical check at the top
+     - open
+   * - R6
+     - a mask datapath stacked north to south crossed the tile's midline at
+       least 2,352 times in T10 and T11, against about 2,514 tracks
+     - high
+     - ripple segmented OR, segment results kept in place, compacted head
+       list and a tree multiplexer
+     - tile congestion map and overflow at global route; cell count at first
+       synthesis
+     - open
+   * - R7
+     - scan mode came only from the TAP, random at power-up, and could hold
+       every handshake low
+     - high
+     - only ``scan_en`` AND ``scan_mode`` holds handshakes and blocks writes;
+       BIST select is a core register cleared by ``rst_n``
+     - four-state simulation with TCK idle; bench run ``scan``
+     - open
+   * - R8
+     - BIST could start during traffic and overwrite the lane maps of
+       outstanding IDs
+     - medium
+     - level request with acknowledge for each start; start only when idle,
+       else a sticky refusal bit; grants, ``lane_ready`` and ``pt_rd_ready``
+       low during BIST
+     - bench run ``bist`` (start during traffic refused, maps intact, AHB and
+       TAP starts together)
+     - open
+   * - R9
+     - counters and sticky bits on the fabric clock missed core events, and a
+       core-only reset lost pending configuration
+     - medium
+     - counters and sticky bits on the core clock, read by snapshot;
+       configuration sent again when the core reset ends
+     - bench runs ``line_stream`` (counters equal requests) and ``reset``
+       (core reset during a configuration write)
+     - open
+   * - R10
+     - RVT clock cells gave 628 ps nominal insertion against 600 ps
+     - medium
+     - LVT clock buffers and gates; trunk 300 ps, tile 210 ps
+     - flat timing script (insertion); Vt share script
+     - not built
+   * - R11
+     - inactive lanes with stale addresses became segment heads and bogus
+       requests
+     - medium
+     - heads are active lanes only; inactive and absent lanes sort last with
+       all-ones keys and contribute nothing
+     - bench run ``partial``
+     - open
+   * - S1
+     - with TCK idle at power-up the TAP's BIST request holds a random level
+       that no functional reset clears, so BIST could start after every core
+       reset
+     - high
+     - a start needs a request that rises after the core has seen it low
+       since its reset; a request already high is acknowledged without a run
+     - bench run ``bist`` (request left high, TCK stopped, core reset, no
+       run)
+     - open
+   * - S2
+     - an AHB read of a core register while the core is held in reset waited
+       for an acknowledge that never came, holding the bus
+     - high
+     - the fabric side synchronizes the core's reset state and ends such
+       accesses, waiting ones included, with an ERROR response
+     - bench run ``reset`` (STATUS read under a held core reset)
+     - open
+   * - S3
+     - ``lane_ready`` was high during reset, and BIST or a disabled tile had
+       no way to stop the tile taking a pass, so a masked ready gave duplicate
+       requests
+     - high
+     - ``lane_ready`` is low in reset; new tile input ``pass_enable`` from a
+       top register lowers it for BIST, disable and shift; the tile accepts on
+       that same register
+     - bench run ``refusal``
+     - open
+   * - S4
+     - the BIST select's rise was untimed in every mode, so a far table could
+       miss the first march write
+     - medium
+     - no case value on the BIST select in bist mode, so its paths are timed
+       at the core clock
+     - sign-off timing in bist mode
+     - open
+   * - S5
+     - a registered grant resting on another tile stalled a single-line
+       stream once, giving 1,025 cycles against 1,024
+     - medium
+     - the tile's request register is a two-entry queue
+     - bench run ``line_stream`` into tile 1
+     - open
+
+A port budget counts from the mean clock arrival at the port registers, as the
+first review asked the plan to state.

@@ -1,0 +1,591 @@
+Interface
+=========
+
+This manual defines what cuphea-lsc shows at its ports and registers. It is
+complete enough to verify the block from, and it is the reference that the
+model in ``model/`` follows. Times are in core clock cycles unless a unit is
+given. A transfer on a valid/ready interface happens on a rising edge of the
+interface's clock at which valid and ready are both high. The cycle that ends
+with that edge is the transfer's cycle.
+
+Block ports
+-----------
+
+The block serves two streaming multiprocessors, SM 0 and SM 1. Tile ``t``
+serves SM ``t/4``. Vectors that repeat per tile or per SM are packed with
+tile 0 or SM 0 in the lowest bits. ``LANES`` is 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - core
+     - core reset, active low, asynchronous at the port; synchronized by two
+       flops and then used as a synchronous reset
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.0 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric
+     - AHB reset, active low; synchronized by two flops like ``rst_n``
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 20 ns
+   * - ``lane_valid``
+     - in
+     - 8
+     - core
+     - one pass offered to tile ``t`` (bit ``t``)
+   * - ``lane_ready``
+     - out
+     - 8
+     - core
+     - tile ``t`` takes the pass
+   * - ``lane_active``
+     - in
+     - 8 x LANES
+     - core
+     - lane ``i`` of tile ``t`` at bit ``LANES*t + i``
+   * - ``lane_addr``
+     - in
+     - 8 x LANES x 48
+     - core
+     - 48-bit virtual byte address, lane ``i`` of tile ``t`` at bits
+       ``48*(LANES*t + i)`` upward
+   * - ``lane_size``
+     - in
+     - 8 x LANES x 3
+     - core
+     - access size code, 0 to 4 for 1, 2, 4, 8 or 16 bytes
+   * - ``lane_wtag``
+     - in
+     - 8 x LANES x 8
+     - core
+     - warp tag
+   * - ``l1_req_valid``
+     - out
+     - 2
+     - core
+     - request to SM ``s``'s L1 (bit ``s``)
+   * - ``l1_req_ready``
+     - in
+     - 2
+     - core
+     - the L1 takes the request
+   * - ``l1_req_tag``
+     - out
+     - 2 x 41
+     - core
+     - line tag, address bits 47 to 7
+   * - ``l1_req_sector``
+     - out
+     - 2 x 4
+     - core
+     - 32-byte sectors touched
+   * - ``l1_req_bytes``
+     - out
+     - 2 x 128
+     - core
+     - bytes touched, bit ``b`` for line offset ``b``
+   * - ``l1_req_id``
+     - out
+     - 2 x 10
+     - core
+     - request ID ``{tile[2:0], entry[6:0]}``
+   * - ``l1_req_wtag``
+     - out
+     - 2 x 8
+     - core
+     - warp tag of the request
+   * - ``pt_rd_valid``
+     - in
+     - 2
+     - core
+     - pending-table read by SM ``s``
+   * - ``pt_rd_ready``
+     - out
+     - 2
+     - core
+     - the block takes the read
+   * - ``pt_rd_id``
+     - in
+     - 2 x 10
+     - core
+     - request ID to read and free
+   * - ``pt_rd_data_valid``
+     - out
+     - 2
+     - core
+     - read data present, one cycle per read
+   * - ``pt_rd_data``
+     - out
+     - 2 x 64
+     - core
+     - lane map of the request
+   * - ``ahb_*``
+     - 
+     - 
+     - fabric
+     - AHB-Lite slave (section AHB-Lite registers)
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1
+     - TCK
+     - IEEE 1149.1 test access port
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - out
+     - 1
+     - TCK
+     - test data out and its enable, changing on the falling edge of TCK
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - shift clocks
+     - scan chains, chain ``4t`` to ``4t+3`` in tile ``t`` and 32 to 35 in
+       the top
+
+The AHB-Lite ports are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
+``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp``.
+
+Handshake rules
+---------------
+
+Every ready output of the block (``lane_ready``, ``pt_rd_ready``) and every
+valid output (``l1_req_valid``, ``pt_rd_data_valid``) comes from a register.
+A ready output may fall at any time and carries no promise about the next
+cycle. Once ``l1_req_valid`` is high it stays high, with the request's fields
+unchanged, until the request is taken. The block never takes a pass or a read
+while the logic behind the port is in reset, and never shows a valid output
+during its own reset. An SM may raise and drop ``lane_valid`` and
+``pt_rd_valid`` freely. The block ignores the other inputs of an interface in
+cycles without a transfer.
+
+Passes
+------
+
+A pass is a group of up to ``LANES`` lane accesses offered to one tile in one
+transfer. Lane ``i`` takes part when its ``lane_active`` bit is 1 and its size
+code is 4 or less. Such a lane is called active below.
+
+For an active lane with size code ``s`` (``2**s`` bytes) and address ``a``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - value
+   * - line tag
+     - ``a[47:7]``
+   * - line offset
+     - ``a[6:0]`` with its ``s`` lowest bits taken as zero
+   * - bytes
+     - ``2**s`` consecutive bits from the line offset
+   * - sector
+     - bit ``offset[6:5]``
+   * - lane code
+     - eight bits: ``offset[6:s]``, then a one, then ``s`` zeros
+
+The lanes of a pass fall into segments, one for each distinct line tag among
+the active lanes. Each segment gives one request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - request field
+     - value
+   * - ``tag``
+     - the segment's line tag
+   * - ``sector``
+     - OR of its lanes' sectors
+   * - ``bytes``
+     - OR of its lanes' bytes
+   * - ``wtag``
+     - the warp tag of the lowest-numbered lane in the segment
+   * - lane map
+     - 64 bits, lane ``i``'s code at bits ``8i+7`` to ``8i`` for each lane
+       ``i`` of the segment, zero elsewhere
+
+A tile sends the requests of a pass in increasing order of line tag, and the
+requests of its passes in the order of the passes. A pass with no active lane
+gives no request. A pass that gives ``k`` requests occupies its tile's drain
+for ``k`` cycles. The requests of different tiles of one SM share the SM's L1
+port, and their order between tiles is free.
+
+The lane map is not sent on the L1 port. It is written into the tile's
+pending-request table under the request's ID and is read back on the
+pending-table port.
+
+Error cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - status bit
+   * - misaligned address (``a[s-1:0]`` not zero)
+     - the lane is taken with its offset rounded down to the size
+     - ``misaligned``
+   * - size code 5 to 7 on a lane whose ``lane_active`` is 1
+     - the lane is taken as inactive
+     - ``size_error``
+   * - active lanes of one pass with different warp tags
+     - requests are formed as usual, each with the warp tag of its
+       lowest-numbered lane
+     - ``mixed_wtag``
+   * - no active lane
+     - the pass is taken and gives no request
+     - none
+
+The status bits are sticky and are described under AHB-Lite registers. Lanes
+whose ``lane_active`` bit is 0 are never checked.
+
+Pass acceptance
+~~~~~~~~~~~~~~~
+
+``lane_ready[t]`` is high when tile ``t`` can take a pass. It is low while
+the core is in reset and for a few cycles after, while tile ``t`` is disabled
+by ``CTRL.tile_enable[t]``, while BIST runs, while the qualified scan enable
+is high, and while the tile's input skid register is full. The skid fills when
+the tile's pipeline holds in the cycle of a transfer, so ``lane_ready`` can
+fall for a cycle or more under back pressure. Disabling a tile stops new passes
+only. Passes already taken drain normally.
+
+Requests
+--------
+
+A request leaves on SM ``s``'s L1 port with ``l1_req_valid[s]`` and is taken
+when ``l1_req_ready[s]`` is high. Its ID is ``{t[2:0], entry[6:0]}``, where
+``t`` is the tile and ``entry`` a free entry of tile ``t``'s pending-request
+table, chosen by the block. Which free entry is chosen is not specified. An ID
+is outstanding from its request's L1 transfer until the read that frees it.
+A tile whose table has no free entry sends no request until a read frees one,
+and then holds its passes, so its ``lane_ready`` falls.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention the first request of a pass is valid on the L1 port 13
+cycles after the pass's transfer: a pass taken on edge ``n`` shows
+``l1_req_valid`` in the cycle after edge ``n+12``. The bound is 16 cycles. A
+tile takes one pass every cycle while its passes each touch one line, its
+SM's port is free and its table has free entries. Each SM's L1 port carries one
+request a cycle.
+
+Pending-table reads
+-------------------
+
+A read on SM ``s``'s port is taken when ``pt_rd_valid[s]`` and
+``pt_rd_ready[s]`` are both high. A read taken on edge ``n`` returns
+``pt_rd_data_valid[s]`` high, with ``pt_rd_data``, in the cycle after edge
+``n+3``, so the SM samples it on edge ``n+4``. Every taken read returns
+exactly one data cycle, in the order of the reads, unless a core reset comes
+first. A read of an outstanding ID returns its lane map and frees the entry.
+
+``pt_rd_ready[s]`` is low while the core is in reset and for a few cycles
+after, while BIST runs, and while the qualified scan enable is high. Otherwise
+it is high, so each SM can read once a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - outcome
+     - status bit
+   * - read of an outstanding ID of one of the SM's own tiles
+     - its lane map; the entry is freed
+     - none
+   * - read of a free entry, including a second read of one ID
+     - all zeros; nothing is freed
+     - ``pt_free_read``
+   * - read of an ID of the other SM's tiles (SM 0 reading tile 4 to 7, or
+       SM 1 reading tile 0 to 3)
+     - all zeros; nothing is freed
+     - ``pt_foreign_read``
+   * - read of an ID whose request is allocated but not yet taken on L1
+     - not allowed: the data is undefined and the entry may be freed; other
+       IDs are unaffected
+     - none
+
+A new ID may be read from the cycle after its request's L1 transfer. Two reads
+of one ID in consecutive cycles return the lane map and then zeros. Reads on
+the two ports never meet, because each SM reads only its own tables.
+
+AHB-Lite registers
+------------------
+
+The AHB-Lite slave runs on ``hclk`` and decodes ``ahb_haddr[11:0]``. Every
+access is taken as a 32-bit word access. Reads of unmapped addresses return
+zero and writes to them are ignored, with an OKAY response. Registers kept in
+the core domain are read through a snapshot: the slave holds
+``ahb_hreadyout`` low while it asks the core for a copy and waits for the
+acknowledge, which takes about 6 to 12 fabric cycles. Writes that act in the
+core (clears and BIST starts) wait for the core's acknowledge in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - offset
+     - register
+     - access
+     - domain
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - ``0x4C534301``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - fabric
+     - bits 7 to 0 ``tile_enable``; reset 0
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - core
+     - sticky error bits, listed below; reset 0
+   * - 0x00C
+     - ``BIST_CTRL``
+     - WO
+     - fabric
+     - writing bit 0 as 1 starts BIST; reads return 0
+   * - 0x010
+     - ``BIST_STATUS``
+     - RO
+     - core
+     - bit 0 ``running``, bit 1 ``done``, bit 2 ``fail``, bits 15 to 8
+       ``table_fail``
+   * - 0x014
+     - ``REQ_COUNT0``
+     - RO, write clears
+     - core
+     - requests taken on SM 0's L1 port, 32 bits, wrapping
+   * - 0x018
+     - ``REQ_COUNT1``
+     - RO, write clears
+     - core
+     - requests taken on SM 1's L1 port, 32 bits, wrapping
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - bit
+     - name
+     - set by
+   * - 0
+     - ``misaligned``
+     - an active lane with a misaligned address in a taken pass
+   * - 1
+     - ``size_error``
+     - a lane with ``lane_active`` 1 and a size code above 4 in a taken pass
+   * - 2
+     - ``mixed_wtag``
+     - a taken pass whose active lanes carry different warp tags
+   * - 3
+     - ``pt_free_read``
+     - a taken read of a free entry
+   * - 4
+     - ``pt_foreign_read``
+     - a taken read of another SM's ID
+   * - 5
+     - ``bist_refused``
+     - a BIST start while the block is not idle
+   * - 6
+     - ``bist_ignored``
+     - a BIST start while BIST runs
+
+Writing 1 to a ``STATUS`` bit clears it. A bit set in the same core cycle as
+its clear stays set. A counter write clears the counter. A request taken in
+the cycle of the clear is not counted.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL`` lives in the fabric domain. Its value is copied into the core by a
+level request with acknowledge after every write, after the fabric reset ends
+and after the core reset ends. The core's copy is 0 from its reset until the
+first copy arrives, so every tile refuses passes until then. A write of
+``CTRL`` completes at once. The core then takes the newest value within about
+12 fabric cycles.
+
+BIST
+----
+
+BIST runs a march test over all eight pending-request tables together at the
+core clock, with the elements up (write 0), up (read 0, write 1), up (read 1,
+write 0), down (read 0, write 1), down (read 1, write 0), up (read 0), where 0
+and 1 are all-zero and all-one words. A table fails when any read differs from
+the expected word. A run takes about 1,300 core cycles.
+
+A start comes from AHB (``BIST_CTRL`` bit 0) or from the TAP (instruction
+``BIST``). Each crosses into the core as a level request with acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - start while the block is idle
+     - BIST runs; ``running`` is 1 until it ends, then ``done`` is 1 and
+       ``fail`` and ``table_fail`` give the result
+   * - start while the block is not idle
+     - no run; ``bist_refused`` is set
+   * - start while BIST runs
+     - no effect on the run; ``bist_ignored`` is set
+   * - starts from AHB and the TAP in the same core cycle
+     - one run, and neither bit is set
+   * - TAP start request already high when the core reset ends
+     - acknowledged without a run; a start needs a request that rises after
+       the core has seen it low
+
+The block is idle when every ``CTRL.tile_enable`` bit in the core is 0, no
+tile holds a pass or a request, both L1 ports are empty, every table's entries
+are free and no pending-table read is in flight. While BIST runs,
+``lane_ready``, the grants to the tiles and ``pt_rd_ready`` are low. A new run
+clears ``fail`` and ``table_fail``. The table contents after a run are
+unspecified, which no read can see, because every entry is free.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has no
+reset pin and is reset by five rising edges of TCK with ``tap_tms`` high.
+Test-Logic-Reset selects ``IDCODE``. The instruction register captures
+``0101``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 12 61
+
+   * - instruction
+     - code
+     - length
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32
+     - ``0x1C5A0001``
+   * - ``BIST``
+     - 0010
+     - 12
+     - captures ``{table_fail[7:0], fail, done, running, request}``; the
+       update sets ``request`` from bit 0
+   * - ``SCAN_CFG``
+     - 0011
+     - 1
+     - ``scan_mode``; captured and updated
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1
+     - captures 0
+
+``request`` is the TAP's BIST start level. A start needs it to rise, so
+software writes 1 to start and 0 before the next start. The BIST result bits
+are synchronized into the TCK domain and are valid once ``done`` reads 1.
+``scan_mode`` and ``request`` are cleared by Test-Logic-Reset only.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - mode
+     - how it is entered
+     - behaviour
+   * - func
+     - ``scan_en`` low
+     - normal traffic
+   * - shift
+     - ``scan_mode`` 1 and ``scan_en`` high
+     - every scanned flop shifts at up to 200 MHz on ``clk`` and ``hclk``
+   * - bist
+     - a BIST start while idle
+     - march test at the core clock
+
+The qualified scan enable is ``scan_en`` AND ``scan_mode``. While it is high,
+``lane_ready``, ``l1_req_valid``, ``pt_rd_ready`` and ``pt_rd_data_valid``
+are held low and no table is written, so a shift shows no transfer at a port
+and changes no memory. ``scan_en`` alone, with ``scan_mode`` 0, changes
+nothing in functional operation, because every clock gate's test enable only
+opens its gate.
+
+Resets
+------
+
+Every reset is active low and acts synchronously after its synchronizer. The minimum lengths below cover the
+synchronizers, the reset pipeline to the tiles and every handshake that a reset
+must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 16 core cycles
+     - tiles, arbiters, L1 queues, free lists (every entry free), reads in
+       flight, counters, ``STATUS``, BIST state and results, the core's copy
+       of ``CTRL``
+   * - ``hresetn``
+     - 8 fabric cycles
+     - the AHB slave, ``CTRL`` and the fabric side of every crossing
+   * - TAP
+     - 5 TCK edges with ``tap_tms`` high
+     - the TAP controller, instruction, ``request`` and ``scan_mode``
+
+A reset of one domain alone does the following.
+
+- ``rst_n`` alone discards passes in flight, requests not yet taken and reads
+  not yet answered. No valid output rises until a new pass or read is taken.
+  All IDs become free. ``CTRL`` is copied in again once the reset ends, so
+  tiles accept passes again a few cycles later without software. While the
+  fabric sees the core in reset, every AHB access to a core-domain register,
+  including one already waiting, ends with an ERROR response, so the bus is
+  never held for longer than about 12 fabric cycles.
+- ``hresetn`` alone clears ``CTRL``, whose new value 0 is then copied into the
+  core, so every tile stops taking passes. Core state, counters and traffic in
+  flight are kept.
+- A TAP reset alone clears ``scan_mode`` and the TAP's BIST ``request``. A
+  BIST run already started continues.
+
+At power-up TCK may be idle, so the TAP's registers hold unknown values until
+the TAP is reset. Because of the qualified scan enable and the start rule for
+BIST, functional operation never depends on them.
