@@ -1,0 +1,54 @@
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+SYNTH_EXE := gatesyn
+PNR_EXE = $(or $(shell command -v laypnr),$(error laypnr is not on the PATH))
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+IMAGE_EXE := openroad
+
+# slow corner libraries of the three thresholds, RVT first
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT := RVT LVT SLVT
+SYNTH_EFFORT := medium
+SYNTH_SS_LIBS = $(foreach vt,$(SYNTH_VT), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# synthesis: $(call synthesize,TOP,FILE_LIST,SDC,RESULTS,THREADS[,RESETS[,BLACKBOXES[,MACRO_LIBS]]])
+synthesize = mkdir -p $(4) && \
+  SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_RESULTS=$(4) \
+  SYNTH_THREADS=$(5) SYNTH_RESET='$(or $(6),rst_n)' SYNTH_BLACKBOXES='$(7)' \
+  SYNTH_LIBS='$(strip $(SYNTH_SS_LIBS))' SYNTH_MACRO_LIBS='$(8)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  $(SYNTH_EXE) $(TOOLS_DIR)synth.tcl > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+
+# Equivalence of a synthesized netlist with its RTL:
+# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,FOLDER,THREADS)
+# The checker refuses paths through a link and inputs in its own folder, so
+# FOLDER must be a real path and the inputs go one folder below it.
+equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
+  $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SYNTH_SS_LIBS),--lib $(lib)) \
+    --findings $(5)/in/findings.txt -o $(5)/in/ref.v -f $(2) > $(5)/ref.log 2>&1 \
+  && cp $(3) $(5)/in/netlist.v && cp -r $(4) $(5)/in/stages \
+  && { echo "input_paths:"; \
+       echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+       echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+       echo "verilog_design1_top: '$(1)'"; \
+       echo "verilog_design2_top: '$(1)'"; \
+       echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_SS_LIBS)))]"; \
+       echo "mode: replace"; \
+       echo "golden_x: free"; \
+       echo "coarse_cells: true"; \
+       echo "clock: ['clk']"; \
+       echo "hints: ['in/stages']"; \
+       echo "report_json: 'report.json'"; \
+       echo "threads: $(6)"; \
+       echo "budget_wall_s: 3600"; } > $(5)/job.yaml \
+  && cd $(5) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -5 $(5)/eqcheck.log; exit $$status
