@@ -34,6 +34,7 @@
       "rtl/top/lsc_req_tx.sv",
       "rtl/top/lsc_req_rx.sv",
       "rtl/top/lsc_ahb_regs.sv",
+      "rtl/top/lsc_req_counter.sv",
       "rtl/top/lsc_core_regs.sv",
       "rtl/top/lsc_bist_ctrl.sv",
       "rtl/top/lsc_tap.sv",
