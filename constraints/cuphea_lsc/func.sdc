@@ -1,0 +1,31 @@
+create_clock -name core_clk -period 943 [get_ports clk]
+create_clock -name fabric_clk -period 2000 [get_ports hclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional traffic never shifts
+set_case_analysis 0 [get_ports scan_en]
+
+# No march test runs in this mode, so the bist select register stays clear.
+# Its flop has only an inverted output.
+set_case_analysis 1 [get_pins {u_control.u_bist_ctrl.bist_active$_*/QN}]
+
+set core_clock core_clk
+set core_period 943
+set fabric_clock fabric_clk
+set fabric_period 2000
+
+# The scan ports carry no transfer outside shift, so they keep their check
+# here with no outside delay.
+set scan_budget 0
+
+set here [file dirname [info script]]
+source $here/electrical.sdc
+source /opt/signoff/sdc.tcl
+source $here/core_ports.sdc
+source $here/fabric_ports.sdc
+source $here/tap_ports.sdc
+source $here/scan_ports.sdc
+source $here/resets.sdc
+source $here/crossings_func.sdc

@@ -1,0 +1,36 @@
+include = ["signoff/cuphea_lsc.limits.toml", "flow/cuphea_lsc/bump_sources.toml"]
+design = "designs/cuphea_lsc.json"
+patience = 3
+
+[files]
+synth = "build/cuphea_lsc/synth/cuphea_lsc.v"
+def = "build/cuphea_lsc/final/cuphea_lsc.def"
+gds = "build/cuphea_lsc/final/cuphea_lsc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cuphea_lsc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cuphea_lsc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cuphea_lsc/bist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lsc_tile"
+lef = "build/lsc_tile/views/lsc_tile.lef"
+gds = "build/lsc_tile/final/lsc_tile.gds"
+lib = { slow = "build/lsc_tile/views/lsc_tile_slow.lib", fast = "build/lsc_tile/views/lsc_tile_fast.lib", typical = "build/lsc_tile/views/lsc_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
