@@ -52,3 +52,41 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
        echo "budget_wall_s: 3600"; } > $(5)/job.yaml \
   && cd $(5) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 $(5)/eqcheck.log; exit $$status
+
+# Equivalence of a netlist written from the layout with its RTL:
+# $(call layout_equivalence,TOP,FILE_LIST,NETLIST,STAGES,FOLDER,THREADS,CLOCKS,REMOVED_PORTS,CONSTANTS)
+# NETLIST must already lack the taps, the fill and REMOVED_PORTS, which the
+# reference drops as well. CONSTANTS are inputs held during the proof, as
+# name=value (scan_en=0). FOLDER must be a real path, as above.
+layout_equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
+  { $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SYNTH_SS_LIBS),--lib $(lib)) \
+      $(foreach port,$(8),--remove-port $(port)) \
+      --findings $(5)/in/findings.txt -o $(5)/in/ref.v -f $(2) > $(5)/ref.log 2>&1 \
+    || { tail -20 $(5)/ref.log; exit 5; }; } \
+  && cp $(3) $(5)/in/netlist.v && cp -r $(4) $(5)/in/stages \
+  && { echo "input_paths:"; \
+       echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+       echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+       echo "verilog_design1_top: '$(1)'"; \
+       echo "verilog_design2_top: '$(1)'"; \
+       echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_SS_LIBS)))]"; \
+       echo "mode: replace"; \
+       echo "golden_x: free"; \
+       echo "coarse_cells: true"; \
+       echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(7),'$(clock)'))]"; \
+       echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(9))))}"; \
+       echo "hints: ['in/stages']"; \
+       echo "report_json: 'report.json'"; \
+       echo "threads: $(6)"; \
+       echo "budget_wall_s: 1800"; } > $(5)/job.yaml \
+  && cd $(5) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -5 $(5)/eqcheck.log; exit $$status
+
+# the design tools that no package provides
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
