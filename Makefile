@@ -36,7 +36,20 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-synth tile-place tile-images tile-views tile-equivalence tile-check-floorplan tile-check-floorplan-bad
+# Stages from the clock tree on read route.mk, which includes config.mk. The
+# last DESIGN_CONFIG and NUM_CORES on a make command line win.
+TILE_LATE_FLOW = $(TILE_FLOW) DESIGN_CONFIG=$(abspath flow/lsc_tile/route.mk)
+ROUTE_THREADS ?= 8
+TILE_REPORT = $(TILE_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl)
+
+TILE_CTS = $(TILE_RESULTS)/4_cts.odb
+TILE_GLOBAL_ROUTE = $(TILE_RESULTS)/5_1_grt.odb
+TILE_ROUTED = $(TILE_RESULTS)/5_route.odb
+TILE_FINAL = $(TILE_BUILD)/final
+TILE_VIEWS = $(TILE_BUILD)/views
+
+.PHONY: tile-synth tile-place tile-images tile-views tile-equivalence tile-check-floorplan tile-check-floorplan-bad \
+  tile-cts tile-global-route tile-route tile-final tile-routed-image tile-signoff
 
 tile-synth: $(TILE_NETLIST)
 
@@ -69,12 +82,63 @@ tile-images: $(TILE_PLACED)
 	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/common/save_images.tcl) RUN_LOG_NAME_STEM=3_images \
 	  OPENROAD_EXE=$(IMAGE_EXE) IMAGE_DEF=$(TILE_PLACED) IMAGE_FOLDER=$(TILE_REPORTS)/images
 
-# timing views from the placement, with ideal clocks, for the top's early runs
-tile-views: $(TILE_PLACED)
-	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/lsc_tile/views.tcl) RUN_LOG_NAME_STEM=3_views_slow \
-	  CORNERS=slow VIEW_FOLDER=$(abspath $(TILE_BUILD))/views
-	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/lsc_tile/views.tcl) RUN_LOG_NAME_STEM=3_views_fast \
-	  CORNERS=fast VIEW_FOLDER=$(abspath $(TILE_BUILD))/views
+# clock tree, then setup and hold repair against the built tree
+tile-cts: $(TILE_CTS)
+
+$(TILE_CTS): $(TILE_PLACED) flow/lsc_tile/route.mk $(addprefix flow/common/,clock_tree.tcl repair_after_tree.tcl)
+	$(TILE_LATE_FLOW) do-cts
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts REPORT_PARASITICS=placement
+
+# Global routing is judged on its own (overflow, timing) before the detailed
+# route starts.
+tile-global-route: $(TILE_GLOBAL_ROUTE)
+
+$(TILE_GLOBAL_ROUTE): $(TILE_CTS)
+	$(TILE_LATE_FLOW) do-5_1_grt
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing
+
+tile-route: $(TILE_ROUTED)
+
+$(TILE_ROUTED): $(TILE_GLOBAL_ROUTE)
+	$(TILE_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(TILE_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS, with the timing on extracted wires
+tile-final: $(TILE_FINAL)/lsc_tile.def $(TILE_FINAL)/lsc_tile.gds $(TILE_FINAL)/lsc_tile.v
+
+$(TILE_RESULTS)/6_final.def: $(TILE_ROUTED)
+	$(TILE_LATE_FLOW) do-finish
+	$(TILE_LATE_FLOW) do-gds
+	$(TILE_REPORT) RUN_LOG_NAME_STEM=6_report_timing REPORT_STAGE=6_final REPORT_PARASITICS=spef
+
+$(TILE_FINAL)/lsc_tile.def: $(TILE_RESULTS)/6_final.def
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE_FINAL)/lsc_tile.gds $(TILE_FINAL)/lsc_tile.v: $(TILE_RESULTS)/6_final.def
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final$(suffix $@) $@
+
+# Views for the top, one corner a session: with several corners loaded, every
+# view would take the slow corner's clock to output.
+tile-views: $(TILE_RESULTS)/6_final.def flow/lsc_tile/views.tcl
+	for corner in slow fast typical; do \
+	  $(TILE_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/lsc_tile/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+	    CORNERS=$$corner VIEW_STAGE=6_final VIEW_FOLDER=$(abspath $(TILE_VIEWS)) || exit 1; \
+	done
+
+tile-routed-image: $(TILE_FINAL)/lsc_tile.def
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/common/save_routed_image.tcl) RUN_LOG_NAME_STEM=6_image \
+	  OPENROAD_EXE=$(IMAGE_EXE) IMAGE_DEF=$(abspath $(TILE_FINAL))/lsc_tile.def IMAGE_FILE=$(abspath $(TILE_BUILD))/images/routed.png
+
+# whole sign-off of the tile; it takes half an hour and most of the memory
+tile-signoff: $(TILE_FINAL)/lsc_tile.def $(TILE_FINAL)/lsc_tile.gds
+	signoff run signoff/lsc_tile.toml --out build/signoff/lsc_tile -j 8
+
+# A stage whose settings or scripts changed is run again from its start, for
+# example make tile-clean-route tile-route.
+tile-clean-%:
+	$(TILE_LATE_FLOW) clean_$*
 
 tile-check-floorplan: $(TILE_PLACED)
 	$(PYTHON) scripts/check_floorplan.py --config flow/lsc_tile/config.mk \
@@ -103,3 +167,4 @@ tile-equivalence: $(TILE_NETLIST)
 # top
 
 -include flow/cuphea_lsc/rules.mk
+include ci.mk

@@ -44,3 +44,8 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = "pass_error*"
 output_ns = [0.0, 0.400]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock branch and one at the end of each chain"

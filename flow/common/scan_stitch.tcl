@@ -5,6 +5,7 @@ if {[llength [get_ports scan_in*]] != $chains || [llength [get_ports scan_out*]]
   error "the design has no $chains scan_in and scan_out ports"
 }
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -31,7 +32,8 @@ proc add_lockup {block master chain number upstream data} {
   $latch setPlacementStatus PLACED
   [$latch findITerm CLK] connect [[$upstream findITerm CLK] getNet]
   [$latch findITerm D] connect $data
-  set output [odb::dbNet_create $block $name]
+  # A net may not share its name with an instance in the written netlist.
+  set output [odb::dbNet_create $block ${name}_output]
   [$latch findITerm Q] connect $output
   return $output
 }
@@ -166,7 +168,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$old_net ne "NULL"} {
     prune $old_net
   }
-  $port connect $end_net
+
+  # The port buffers were put in before the chains existed, so scan_out gets
+  # its own here, at the foot of the port.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $end_net
+  set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   puts "scan chain $chain: [llength $path] cells"
 }
 close $file
