@@ -1,0 +1,112 @@
+# continuous integration
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# the equivalence checker refuses paths through the build link
+CI_BUILD := $(shell realpath -m build)
+CI_LOGS = $(CI_BUILD)/ci-logs
+CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
+
+CI_STEPS = ci-function \
+  tile-place tile-check-floorplan tile-check-floorplan-bad \
+  tile-place-equivalence tile-place-equivalence-bad \
+  tile-vt-share vt-share-bad \
+  ci-early-tile ci-top-synth ci-early-top
+
+.PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-early-top \
+  tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
+
+# Every step runs, whatever failed before it, and each leaves a log and a
+# line in results.tsv.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  printf '%s\t%s\t%s\n' $$step $$result $$seconds >> $(CI_LOGS)/results.tsv; \
+	  if [ $$result = pass ]; then lines=4; else lines=40; fi; \
+	  tail -n $$lines $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	  echo "ci: $$step $$result in $$seconds s"; \
+	done
+	@failed=$$(awk -F '\t' '$$2 != "pass"' $(CI_LOGS)/results.tsv | wc -l); \
+	echo "ci: $$(wc -l < $(CI_LOGS)/results.tsv) steps, $$failed failed, logs in $(CI_LOGS)"; \
+	[ $$failed -eq 0 ]
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# A run passes only when it ends in SIGNOFF PARTIAL, the best verdict that
+# --only and --early can give.
+# $(call ci_signoff,CONFIG,OUT,OPTIONS)
+ci_signoff = mkdir -p $(CI_LOGS) && \
+  signoff run -j $(THREADS) $(1) --out $(2) $(3) > $(CI_LOGS)/$(notdir $(2)).signoff.log 2>&1; \
+  status=$$?; cat $(CI_LOGS)/$(notdir $(2)).signoff.log; \
+  verdict=$$(grep -v '^[[:space:]]*$$' $(CI_LOGS)/$(notdir $(2)).signoff.log | tail -n 1); \
+  case "$$verdict" in \
+    "SIGNOFF PARTIAL"*) [ $$status -eq 0 ] ;; \
+    *) echo "$(2): no SIGNOFF PARTIAL (exit $$status)"; exit 1 ;; \
+  esac
+
+# function
+
+ci-function:
+	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-function,--only $(CI_FUNCTION_CHECKS))
+
+# placed tile
+
+TILE_CLOCKS = clk
+TILE_PLACED_NETLIST = $(TILE_RESULTS)/3_place.v
+EQUIVALENCE_NETLIST = $(PYTHON) scripts/equivalence_netlist.py --output-to-wire scan_out --bypass-lockups
+
+$(TILE_PLACED_NETLIST): $(TILE_PLACED)
+	$(TILE_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
+	  ODB_FILE=$(TILE_RESULTS)/3_place.odb VERILOG_FILE=$@
+
+tile-place-equivalence: $(TILE_PLACED_NETLIST) $(TILE_NETLIST)
+	mkdir -p $(CI_EQUIVALENCE)
+	$(EQUIVALENCE_NETLIST) $(TILE_PLACED_NETLIST) $(CI_EQUIVALENCE)/tile_place.v
+	@echo "equivalence of the placed tile with the RTL"
+	@$(call layout_equivalence,lsc_tile,$(TILE_FILE_LIST),$(CI_EQUIVALENCE)/tile_place.v,$(TILE_SYNTH)/stages,$(CI_EQUIVALENCE)/tile-place,$(THREADS),$(TILE_CLOCKS),scan_out,scan_en=0)
+
+# The check must tell apart a copy of the placed netlist in which one AND
+# gate has become an OR, by a difference (exit 1) and not by a crash or a
+# time-out.
+tile-place-equivalence-bad: $(TILE_PLACED_NETLIST) $(TILE_NETLIST)
+	mkdir -p $(CI_EQUIVALENCE)
+	$(EQUIVALENCE_NETLIST) $(TILE_PLACED_NETLIST) $(CI_EQUIVALENCE)/tile_place_good.v
+	$(PYTHON) scripts/swap_gate.py --from AND2x2 --to OR2x2 $(CI_EQUIVALENCE)/tile_place_good.v $(CI_EQUIVALENCE)/tile_place_bad.v
+	@( $(call layout_equivalence,lsc_tile,$(TILE_FILE_LIST),$(CI_EQUIVALENCE)/tile_place_bad.v,$(TILE_SYNTH)/stages,$(CI_EQUIVALENCE)/tile-place-bad,$(THREADS),$(TILE_CLOCKS),scan_out,scan_en=0) ); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "the changed netlist is told apart, as it must be"; \
+	else \
+	  echo "the changed netlist was not told apart (exit $$status)"; exit 1; \
+	fi
+
+tile-vt-share: $(TILE_PLACED_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 $(TILE_PLACED_NETLIST)
+
+# The check must reject a netlist with too many SLVT cells, and not by a crash.
+vt-share-bad:
+	@output=$$($(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  tests/cases/vt_share_bad/netlist.v); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^vt share check: FAIL (SLVT [0-9.]*% of'; then \
+	  echo "the SLVT-heavy netlist is rejected, as it must be"; \
+	else \
+	  echo "the SLVT-heavy netlist was not rejected"; exit 1; \
+	fi
+
+ci-early-tile: $(TILE_PLACED)
+	@$(call ci_signoff,signoff/lsc_tile.toml,build/signoff/ci-early-tile,--early $(TILE_PLACED))
+
+# top
+
+# the top's synthesis reads the tile's views, which a fresh clone lacks
+ci-top-synth: tile-views
+	$(MAKE) --no-print-directory top-synth
+
+ci-early-top: $(TOP_NETLIST)
+	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-early-top,--early $(TOP_NETLIST))
