@@ -44,7 +44,7 @@ tile 0 or SM 0 in the lowest bits. ``LANES`` is 8.
      - in
      - 1
      - fabric
-     - AHB reset, active low; synchronized by two flops like ``rst_n``
+     - AHB reset, active low, synchronous to ``hclk`` as AHB-Lite defines it
    * - ``tck``
      - in
      - 1
@@ -513,6 +513,12 @@ Test-Logic-Reset selects ``IDCODE``. The instruction register captures
      - 1
      - captures 0
 
+The instruction register and the update stages of ``BIST`` and ``SCAN_CFG``
+take their new value on the falling edge of TCK in Update-IR and Update-DR.
+The controller enters Test-Logic-Reset on the fifth rising edge with
+``tap_tms`` high, and the falling edge that follows selects ``IDCODE`` and
+clears ``scan_mode`` and ``request``.
+
 ``request`` is the TAP's BIST start level. A start needs it to rise, so
 software writes 1 to start and 0 before the next start. The BIST result bits
 are synchronized into the TCK domain and are valid once ``done`` reads 1.
@@ -541,14 +547,16 @@ Modes
 The qualified scan enable is ``scan_en`` AND ``scan_mode``. While it is high,
 ``lane_ready``, ``l1_req_valid``, ``pt_rd_ready`` and ``pt_rd_data_valid``
 are held low and no table is written, so a shift shows no transfer at a port
-and changes no memory. ``scan_en`` alone, with ``scan_mode`` 0, changes
-nothing in functional operation, because every clock gate's test enable only
-opens its gate.
+and changes no memory. While the qualified scan enable is low, ``scan_out`` is 0 and
+``scan_in`` reaches no chain. ``scan_en`` alone, with ``scan_mode`` 0, changes
+nothing in functional operation, because the tiles' clock gates and every
+scan flop take the qualified scan enable, not the pin.
 
 Resets
 ------
 
-Every reset is active low and acts synchronously after its synchronizer. The minimum lengths below cover the
+Every reset is active low and acts synchronously. ``rst_n`` first passes a
+two-flop synchronizer, and ``hresetn`` is synchronous to ``hclk``. The minimum lengths below cover the
 synchronizers, the reset pipeline to the tiles and every handshake that a reset
 must clear.
 
@@ -566,9 +574,12 @@ must clear.
        of ``CTRL``
    * - ``hresetn``
      - 8 fabric cycles
-     - the AHB slave, ``CTRL`` and the fabric side of every crossing
+     - the AHB slave, ``CTRL`` and the fabric side of every crossing; an
+       access may start in the first cycle after it, and ``ahb_hreadyout``
+       is high from the first rising edge of ``hclk`` in reset
    * - TAP
-     - 5 TCK edges with ``tap_tms`` high
+     - 5 rising TCK edges with ``tap_tms`` high and the falling edge after
+       them
      - the TAP controller, instruction, ``request`` and ``scan_mode``
 
 A reset of one domain alone does the following.

@@ -159,6 +159,12 @@ core reset ends. The fabric side synchronizes the core's reset state and ends
 every access that needs the core with an ERROR response while the core is in
 reset.
 
+The tile enables leave the control block, and the tiles' error pulses, the
+tables' BIST fail bits and the ports' transfer and read-error pulses reach it,
+through one register stage in the strip, so no wire between registers runs
+the length of the column. Status bits, counters and the BIST result take
+their events one cycle later.
+
 The BIST controller runs on the core clock. Its commands are pipelined along
 the strip to a comparator beside each table. A start is accepted only while
 the block is idle, and a start from the TAP needs a request that rises after
@@ -364,7 +370,10 @@ chain passes between clock domains, between the top and a tile, or between
 clock-gate branches. The TAP's own flops stay out of the chains, because they
 hold the test setup during shift. Scan mode is the ``SCAN_CFG`` bit of the TAP,
 and only the qualified scan enable (``scan_en`` AND ``scan_mode``) holds the
-block's output handshakes low and blocks table writes.
+block's output handshakes low and blocks table writes. The tiles' clock gates
+and every scan flop take the qualified scan enable. The scan ports reach the
+chains through AND gates with it, so in func and bist the scan wires are
+constant and carry no timing path.
 
 BIST runs a march test over all eight tables in parallel at the core clock,
 started and read back through AHB and through the TAP.
@@ -382,14 +391,15 @@ analysis takes each table at 1.5 mW.
 Resets
 ------
 
-All resets are synchronous after their synchronizers. ``rst_n`` passes a
-two-flop synchronizer and a register pipeline to each tile. The minimum
+All resets are synchronous. ``rst_n`` passes a two-flop synchronizer and a
+register pipeline to each tile. ``hresetn`` is synchronous to ``hclk``, as
+AHB-Lite defines it, and resets the fabric domain directly, so the slave
+answers an access in the first cycle after the reset. The minimum
 lengths are 16 core cycles for ``rst_n``, 8 fabric cycles for ``hresetn`` and
 five TCK edges with ``tap_tms`` high for the TAP. The ``rst_n`` length covers
 the synchronizer (2 cycles plus one of uncertainty), the pipeline to the tiles
 (3 cycles) and one cycle of reset at every register, with margin for the
 fabric side to see the core's reset through its own synchronizer (2 fabric
-cycles, 4.3 core cycles). The ``hresetn`` length covers its synchronizer and
-the two-flop synchronizers of every acknowledge that the fabric side waits
-for. What a reset of one domain alone does is defined in the interface manual
+cycles, 4.3 core cycles). The ``hresetn`` length covers the two-flop
+synchronizers of every acknowledge that the fabric side waits for. What a reset of one domain alone does is defined in the interface manual
 (Interface, section Resets).

@@ -34,3 +34,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# the project's own port budgets: the AHB reset keeps the AHB budget, scan
+# shifts at 5 ns with 1 ns each way, and every port's driver and load
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -16,10 +16,9 @@ set_case_analysis 1 [get_pins {u_control.u_tap.scan_mode$_*/QN}]
 set core_clock core_clk
 set core_period 943
 set fabric_clock fabric_clk
-set fabric_period 2000
 
-# The scan ports carry no transfer outside shift, so they keep their check
-# here with no outside delay.
+# The scan chains are gated off outside shift, so these delays find no path.
+# They stay, with no outside budget, so that no scan port is unconstrained.
 set scan_budget 0
 
 set here [file dirname [info script]]

@@ -16,7 +16,6 @@ set_case_analysis 0 [get_pins {u_control.u_tap.scan_mode$_*/QN}]
 set core_clock scan_clk
 set core_period 5000
 set fabric_clock scan_hclk
-set fabric_period 5000
 
 # the tester's scan budget, a fifth of the shift period each way
 set scan_budget 1000

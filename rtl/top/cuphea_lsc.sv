@@ -51,7 +51,8 @@ module cuphea_lsc #(
 
   // scan
   input  logic                   scan_en,
-  // the top's own chains 32 to 35 are stitched after placement
+  // the top's own chains 32 to 35 are stitched after placement, with the
+  // same gating as the tiles' chains
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -65,12 +66,17 @@ module cuphea_lsc #(
   logic [1:0]        port_rst_n;
   logic [7:0]        tile_rst_n;
 
+  logic [31:0]       tile_scan_in;
+  logic [31:0]       tile_scan_out;
+
   logic [7:0]        tile_enable;
+  logic [7:0]        enable_stage;
   logic [7:0]        pass_enable;
   logic [7:0]        tile_lane_valid;
   logic [7:0]        tile_lane_ready;
   logic [7:0]        tile_busy;
   logic [23:0]       pass_error;
+  logic [23:0]       error_stage;
   logic [7:0]        tile_req_valid;
   logic [7:0]        tile_req_ready;
   logic [8*41-1:0]   tile_req_tag;
@@ -84,6 +90,7 @@ module cuphea_lsc #(
   logic [2*7-1:0]    table_read_entry;
   logic [8*64-1:0]   table_read_data;
   logic [7:0]        table_fail;
+  logic [7:0]        fail_stage;
 
   logic              bist_active;
   logic              bist_clear;
@@ -101,6 +108,9 @@ module cuphea_lsc #(
   logic [1:0]        l1_taken;
   logic [1:0]        pt_free_read;
   logic [1:0]        pt_foreign_read;
+  logic [1:0]        taken_stage;
+  logic [1:0]        free_read_stage;
+  logic [1:0]        foreign_read_stage;
   logic [1:0]        port_idle;
   logic              block_idle;
 
@@ -158,10 +168,24 @@ module cuphea_lsc #(
     end
   end
 
+  // strip stages
+  // one register between the control block at the south end and the far
+  // tiles, tables and ports, so that no wire between registers runs the
+  // length of the column. Their events reach the status bits and counters
+  // one cycle later.
+  always_ff @(posedge clk) begin
+    enable_stage       <= tile_enable;
+    error_stage        <= pass_error;
+    fail_stage         <= table_fail;
+    taken_stage        <= l1_taken;
+    free_read_stage    <= pt_free_read;
+    foreign_read_stage <= pt_foreign_read;
+  end
+
   // pass enables
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
-      pass_enable[t] <= tile_rst_n[t] & tile_enable[t] & ~stage_active[t/2] & ~scan_shift;
+      pass_enable[t] <= tile_rst_n[t] & enable_stage[t] & ~stage_active[t/2] & ~scan_shift;
     end
   end
 
@@ -170,6 +194,12 @@ module cuphea_lsc #(
   assign lane_ready      = tile_lane_ready & ~{8{scan_shift}};
   assign tile_lane_valid = lane_valid & ~{8{scan_shift}};
 
+  // tile scan chains
+  // gated by the qualified scan enable, so that func and bist see constants
+  // on these wires and only shift times them
+  assign tile_scan_in   = scan_in[31:0] & {32{scan_shift}};
+  assign scan_out[31:0] = tile_scan_out & {32{scan_shift}};
+
   // tiles
   lsc_tile #(
     .LANES (LANES)
@@ -177,8 +207,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[0]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0]),
+    .scan_in     (tile_scan_in[3:0]),
+    .scan_out    (tile_scan_out[3:0]),
     .lane_valid  (tile_lane_valid[0]),
     .lane_ready  (tile_lane_ready[0]),
     .lane_active (lane_active[0*LANES +: LANES]),
@@ -203,8 +233,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[1]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4]),
+    .scan_in     (tile_scan_in[7:4]),
+    .scan_out    (tile_scan_out[7:4]),
     .lane_valid  (tile_lane_valid[1]),
     .lane_ready  (tile_lane_ready[1]),
     .lane_active (lane_active[1*LANES +: LANES]),
@@ -229,8 +259,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[2]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8]),
+    .scan_in     (tile_scan_in[11:8]),
+    .scan_out    (tile_scan_out[11:8]),
     .lane_valid  (tile_lane_valid[2]),
     .lane_ready  (tile_lane_ready[2]),
     .lane_active (lane_active[2*LANES +: LANES]),
@@ -255,8 +285,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[3]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12]),
+    .scan_in     (tile_scan_in[15:12]),
+    .scan_out    (tile_scan_out[15:12]),
     .lane_valid  (tile_lane_valid[3]),
     .lane_ready  (tile_lane_ready[3]),
     .lane_active (lane_active[3*LANES +: LANES]),
@@ -281,8 +311,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[4]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16]),
+    .scan_in     (tile_scan_in[19:16]),
+    .scan_out    (tile_scan_out[19:16]),
     .lane_valid  (tile_lane_valid[4]),
     .lane_ready  (tile_lane_ready[4]),
     .lane_active (lane_active[4*LANES +: LANES]),
@@ -307,8 +337,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[5]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[23:20]),
-    .scan_out    (scan_out[23:20]),
+    .scan_in     (tile_scan_in[23:20]),
+    .scan_out    (tile_scan_out[23:20]),
     .lane_valid  (tile_lane_valid[5]),
     .lane_ready  (tile_lane_ready[5]),
     .lane_active (lane_active[5*LANES +: LANES]),
@@ -333,8 +363,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[6]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[27:24]),
-    .scan_out    (scan_out[27:24]),
+    .scan_in     (tile_scan_in[27:24]),
+    .scan_out    (tile_scan_out[27:24]),
     .lane_valid  (tile_lane_valid[6]),
     .lane_ready  (tile_lane_ready[6]),
     .lane_active (lane_active[6*LANES +: LANES]),
@@ -359,8 +389,8 @@ module cuphea_lsc #(
     .clk         (clk),
     .rst_n       (tile_rst_n[7]),
     .scan_en     (scan_shift),
-    .scan_in     (scan_in[31:28]),
-    .scan_out    (scan_out[31:28]),
+    .scan_in     (tile_scan_in[31:28]),
+    .scan_out    (tile_scan_out[31:28]),
     .lane_valid  (tile_lane_valid[7]),
     .lane_ready  (tile_lane_ready[7]),
     .lane_active (lane_active[7*LANES +: LANES]),
@@ -640,12 +670,12 @@ module cuphea_lsc #(
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
-    .pass_error      (pass_error),
-    .pt_free_read    (pt_free_read),
-    .pt_foreign_read (pt_foreign_read),
-    .l1_taken        (l1_taken),
+    .pass_error      (error_stage),
+    .pt_free_read    (free_read_stage),
+    .pt_foreign_read (foreign_read_stage),
+    .l1_taken        (taken_stage),
     .block_idle      (block_idle),
-    .table_fail      (table_fail),
+    .table_fail      (fail_stage),
     .tile_enable     (tile_enable),
     .bist_active     (bist_active),
     .bist_clear      (bist_clear),

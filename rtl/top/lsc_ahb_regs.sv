@@ -51,7 +51,6 @@ module lsc_ahb_regs (
     ERROR_SECOND
   } bus_state_t;
 
-  logic       fabric_rst_n;
   logic       core_rst_n_sync;
   logic       core_down;
 
@@ -63,14 +62,7 @@ module lsc_ahb_regs (
   logic [7:0] ctrl;
   logic       cfg_dirty;
 
-  // reset synchronizers
-  lsc_sync u_reset_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (fabric_rst_n)
-  );
-
+  // core reset state
   lsc_sync u_core_reset_sync (
     .clk   (hclk),
     .rst_n (1'b1),
@@ -164,7 +156,7 @@ module lsc_ahb_regs (
 
   lsc_req_tx u_cmd_tx (
     .clk      (hclk),
-    .rst_n    (fabric_rst_n),
+    .rst_n    (hresetn),
     .launch   (cmd_launch),
     .ack      (cmd_ack),
     .req      (cmd_req),
@@ -209,7 +201,7 @@ module lsc_ahb_regs (
   end
 
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!hresetn) begin
       state    <= READY;
       launched <= 1'b0;
     end else begin
@@ -226,8 +218,11 @@ module lsc_ahb_regs (
   end
 
   // registered bus outputs
+  // hresetn is synchronous to hclk and clears this domain without a
+  // synchronizer, so an access in the first cycle after it is answered.
+  // hreadyout is high from the first edge of the reset.
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!hresetn) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
@@ -246,7 +241,7 @@ module lsc_ahb_regs (
 
   // control register
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!hresetn) begin
       ctrl_write_pending <= 1'b0;
       ctrl               <= 8'd0;
     end else begin
@@ -266,7 +261,7 @@ module lsc_ahb_regs (
 
   lsc_req_tx u_cfg_tx (
     .clk      (hclk),
-    .rst_n    (fabric_rst_n),
+    .rst_n    (hresetn),
     .launch   (cfg_launch),
     .ack      (cfg_ack),
     .req      (cfg_req),
@@ -275,7 +270,7 @@ module lsc_ahb_regs (
 
   // the core's copy is cleared by its own reset, so it is sent again after one
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!hresetn) begin
       cfg_dirty <= 1'b1;
     end else if (ctrl_write_pending || core_down) begin
       cfg_dirty <= 1'b1;

@@ -68,7 +68,7 @@ module lsc_bist_ctrl #(
   end
 
   // a pass taken just as the tiles are disabled shows in block_idle_q about
-  // five cycles later, so a start is held until the tiles have been off for
+  // six cycles later, so a start is held until the tiles have been off for
   // QUIET_CYCLES and is only then accepted or refused
   logic [3:0] disabled_cycles;
   logic       disabled;

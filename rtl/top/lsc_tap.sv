@@ -93,9 +93,11 @@ module lsc_tap (
     end
   end
 
-  // reset on the edge that enters Test-Logic-Reset, the fifth with tms high
-  always_ff @(posedge tck) begin
-    if (next_state == TEST_LOGIC_RESET) begin
+  // instruction update, on the falling edge
+  // Test-Logic-Reset is entered on the fifth rising edge with tms high, and
+  // the falling edge that follows loads IDCODE and clears the test settings
+  always_ff @(negedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
@@ -121,8 +123,8 @@ module lsc_tap (
   end
 
   // test settings, cleared only by Test-Logic-Reset
-  always_ff @(posedge tck) begin
-    if (next_state == TEST_LOGIC_RESET) begin
+  always_ff @(negedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
       scan_mode <= 1'b0;
       request   <= 1'b0;
     end else if (state == UPDATE_DR) begin
