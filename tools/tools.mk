@@ -90,3 +90,15 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
+
+# Scan shift simulation of a netlist: the scan script runs these with
+# SCAN_FILES (file list) and SCAN_TOP set, from X. SCAN_SIM leaves out the
+# cell models' specify blocks and so has no delays. SCAN_SIM_TIMED keeps them
+# for a run with a delay file, and a timing check that fails makes its flop
+# unknown.
+SCAN_SIM = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP -nospecify --threads $(or $(SCAN_THREADS),4)
+SCAN_SIM_TIMED = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP --threads $(or $(SCAN_THREADS),4)
+
+# an OpenROAD script run by the router outside the flow, such as the scan
+# shift test's delay file
+PNR_SCRIPT = $(PNR_EXE) -no_init -exit
