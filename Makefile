@@ -168,3 +168,4 @@ tile-equivalence: $(TILE_NETLIST)
 
 -include flow/cuphea_lsc/rules.mk
 include ci.mk
+include scan.mk

@@ -1,0 +1,292 @@
+Scan
+====
+
+cuphea-lsc is tested by full scan through 36 chains. Chains ``4t`` to
+``4t+3`` lie in tile ``t`` and chains 32 to 35 in the top (the specification,
+section Test). Every functional flop of the tile is a scan flop. The TAP's own
+flops stay outside the chains, because they hold the test setup during a
+shift. The top's chains are not stitched yet.
+
+Scan cells
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - cell
+     - role
+     - behaviour in shift
+   * - ``SDFHx1`` to ``SDFHx4``
+     - scan flop
+     - takes ``SI`` on the rising edge while ``SE`` is high. It has only the
+       output ``QN``, so every flop inverts the bit that it passes on.
+   * - ``DLLx1`` (``DLLx2``, ``DLLx3`` after repair)
+     - lockup latch
+     - transparent while its clock is low. It is clocked by the flop before
+       it and adds no shift cycle.
+   * - ``ICGx4``
+     - clock gate
+     - its test enable ``SE`` is ``scan_en``, which opens the gate for the
+       whole shift.
+
+Every register is synthesized as a ``DFFHQN``. After the floorplan, each one
+is replaced by the ``SDFH`` of the same drive and threshold under the same
+name, with ``SE`` on ``scan_en`` (``flow/common/scan_swap.tcl``). The chains
+are stitched after the first global placement (``flow/common/scan_stitch.tcl``).
+
+Chain order
+-----------
+
+The tile's four chains take equal slabs of the scan flops from west to east.
+Inside its slab, a chain visits each clock branch (the ungated clock and the
+branch of each clock gate) once, in west-to-east order, and runs through the
+branch in bands of eight rows, turning at each end of a band. The last branch
+runs southward, so the chain ends near its scan output on the south edge. A
+lockup latch is placed at each change of branch and at the end of each chain.
+``scan_out`` is driven through a buffer placed at the foot of its pin.
+
+Later stages add hold buffers into some links (25 scan inputs are driven
+through a buffer and 3 through a pair of inverters in the final netlist).
+These change neither the order nor the polarity.
+
+The stitch writes the order into ``scan_chains.tsv`` in the tile's flow
+results folder (``build/lsc_tile/flow/results/asap7/lsc_tile/base``). This
+file is the order source for pattern generation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - column
+     - content
+   * - ``chain``
+     - chain number in the tile, 0 to 3
+   * - ``position``
+     - flop position, 0 next to ``scan_in``. A lockup row carries the
+       position of the flop that follows it, or the chain's flop count for
+       the latch at the end.
+   * - ``instance``
+     - instance name as the layout database writes it, with ``[`` and ``]``
+       escaped by a backslash
+   * - ``clock``
+     - clock net of the flop. A lockup row names the clock of the flop
+       before it.
+   * - ``kind``
+     - ``cell`` or ``lockup``
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 8 69
+
+   * - port
+     - dir
+     - width
+     - function in shift
+   * - ``clk``
+     - in
+     - 1
+     - shift clock (``scan_clk``, 5 ns)
+   * - ``scan_en``
+     - in
+     - 1
+     - the block's qualified scan enable, high for the whole shift
+   * - ``scan_in``
+     - in
+     - 4
+     - bit ``n`` into tile chain ``n``
+   * - ``scan_out``
+     - out
+     - 4
+     - bit ``n`` from tile chain ``n``
+
+Tile chains
+-----------
+
+Tile chain ``n`` of tile ``t`` is block chain ``4t+n``. The table is written by
+the shift test from the chain file (``chains.rst`` in its build folder) and
+copied here. The spread of the lengths is 0.02% of their mean of 2,734.5,
+against the specification's 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+     - lockup latches
+     - clock branches
+     - output polarity
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,734
+     - 8
+     - 8
+     - true
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,735
+     - 11
+     - 11
+     - inverted
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,734
+     - 7
+     - 7
+     - true
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,735
+     - 5
+     - 5
+     - inverted
+
+Shift protocol
+--------------
+
+At the block, shift mode needs ``scan_mode`` set through the TAP's
+``SCAN_CFG`` instruction and ``scan_en`` high (Interface, section Modes). The
+tile sees only the qualified enable on its ``scan_en`` port.
+
+While ``scan_en`` is high, each rising edge of ``clk`` moves every chain by
+one flop. A bit set up at ``scan_in[n]`` before a rising edge reaches
+``scan_out[n]`` after L rising edges, where L is the chain's flop count. It
+appears after the falling edge that follows the L-th rising edge, when the
+last lockup latch opens, and stays until the next falling edge. The shift
+test samples it just before the next rising edge. The bit at ``scan_out`` is the
+complement of the bit shifted in when L is odd. The flop at position ``i``
+holds the bit shifted in inverted ``i+1`` times at its ``QN``.
+
+The shift paths are timed by sign-off in the mode ``shift``
+(``constraints/lsc_tile/shift.sdc``) at every corner.
+
+Shift test
+----------
+
+``make tile-scan-shift`` simulates the tile's final netlist
+(``build/lsc_tile/final/lsc_tile.v``) with the kit's cell models, from an
+unknown state in four-state logic. It does not start the flow, so the netlist
+must be made first (``make tile-final``). The test is
+``scripts/scan_shift.py``, which writes the testbench from
+``tb/scan/scan_shift_tb.sv.in`` into ``build/scan-tile`` and runs the
+simulator command of ``tools/``. It holds ``scan_en`` and ``rst_n`` high and
+every other input low, and clocks ``clk`` at 5 ns.
+
+The stimulus has three sections, each long enough to pass through the longest
+chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - section
+     - cycles
+     - tile
+   * - pseudo-random bits
+     - longest chain + most lockups + 64
+     - 2,810
+   * - all zeros
+     - longest chain + 64
+     - 2,799
+   * - all ones
+     - longest chain + 64
+     - 2,799
+
+The test fails when any of these is seen:
+
+- An instance of the chain file that is missing from the netlist, or that is
+  not an ``SDFH`` (flops) or ``DLL`` (lockup latches).
+- A chain length more than 10% from the mean.
+- A sample at a ``scan_out`` that differs from the bit shifted in L cycles
+  earlier with the polarity of L, or an unknown sample from cycle L on.
+- A shift length and polarity, measured as the only ones that fit the whole
+  stream, that differ from the chain file's.
+- A flop whose ``QN`` does not hold the bit that its position predicts, in
+  any of 16 snapshots at the end of the random section (this finds two flops
+  in the wrong order, which a shift alone cannot see).
+- A missing netlist, chain file, template or cell model, a simulator error or
+  time-out, or a short response, which end the test as
+  ``FAIL (could not run: ...)``.
+
+Each chain gets a line with its flops, lockup latches, expected polarity,
+measured length and polarity, the errors in each section, the unknown samples,
+the flops out of order, and its result. The last line is
+``scan shift: PASS`` or ``scan shift: FAIL``. Flops outside the chains are
+counted but do not fail the test, because the top keeps the TAP's flops out.
+
+``make tile-scan-shift-timed`` runs the same shift with the routed tile's
+cell and wire delays. The router writes a delay file from the final netlist
+and its extracted parasitics at one corner (``SCAN_CORNER``, FF by default, or
+SS), and the simulation keeps the cell models' timing checks. A hold miss
+then loses a bit, and a failed timing check makes its flop unknown.
+
+``make tile-scan-shift-bad`` proves that the test fails. ``scripts/scan_fault.py``
+writes a copy of the netlist into ``build/scan-tile-bad`` in which two flops of
+chain 0 exchange their scan inputs, the scan input of a flop in chain 1 is
+left open, and two flops of chain 2 exchange their names. The target passes
+only if exactly chains 0, 1 and 2 fail, and if a missing chain file ends the
+test as ``could not run``.
+
+Results
+-------
+
+On the final netlist of the routed tile (4 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - run
+     - time
+     - result
+   * - ``tile-scan-shift``
+     - 4 s
+     - PASS, all four chains with their file lengths and polarities, no
+       unknown sample, every flop in order
+   * - ``tile-scan-shift-timed``, FF
+     - 59 s
+     - PASS, no timing check failed
+   * - ``tile-scan-shift-timed``, SS
+     - 58 s
+     - PASS, no timing check failed
+   * - ``tile-scan-shift-bad``
+     - 5 s
+     - chain 0 measured 1,823 flops, chain 1 gave 5,673 unknown samples,
+       chain 2 had 2 flops out of order, chain 3 passed
+
+Limits
+------
+
+The test without delays checks connection, order, length and polarity. It
+does not exercise the lockup latches. A copy of the netlist with every lockup
+latch replaced by a buffer, or by a latch that is transparent while the clock
+is high, still passes it, because every flop takes its input before any flop
+output changes. The lockup latches are checked there only as cells of the
+right type at the places that the chain file names. A latch that the stitch
+never placed is not seen.
+
+The timed runs apply one corner's delays to every cell, without derates or
+clock uncertainty, so they do not replace sign-off's shift mode. At FF the
+tile also shifts correctly with its lockup latches replaced by buffers,
+because the skew between its clock branches is smaller than a flop's clock to
+output delay and its link. A leaf buffer of chain 0's first branch made
+100 ps late in the delay file lost 4 bits of that chain.
+
+The kit's flop models are user-defined primitives. Verilator evaluates them so
+that a flop can take its neighbour's new value on the same edge, and a shift
+there returns about half of each chain. The test therefore needs a four-state
+event simulator.
+
+Capture cycles (``scan_en`` low between shifts) and test patterns are not
+simulated. The top's test will need the TAP sequence that sets
+``scan_mode``, both shift clocks in phase (``--clock clk --clock hclk``) and
+the tile netlist as a cell.

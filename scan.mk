@@ -1,0 +1,70 @@
+# scan shift simulation
+
+SCAN_THREADS ?= 4
+SCAN_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --models $(SCAN_MODELS) \
+  --template tb/scan/scan_shift_tb.sv.in --period 5
+
+TILE_SCAN_NETLIST = $(TILE_FINAL)/lsc_tile.v
+TILE_SCAN_CHAINS = $(TILE_RESULTS)/scan_chains.tsv
+TILE_SCAN_BUILD = build/scan-tile
+TILE_SCAN_BAD = build/scan-tile-bad
+TILE_SCAN_SHIFT = $(SCAN_SHIFT) --design lsc_tile --chains $(TILE_SCAN_CHAINS) \
+  --clock clk --enable scan_en --hold rst_n=1
+
+.PHONY: tile-scan-shift tile-scan-shift-bad tile-scan-shift-timed
+
+# Runs on the final netlist as it stands, so that it never starts the flow
+# again. Make tile-final first.
+tile-scan-shift:
+	$(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SCAN_NETLIST) \
+	  --work $(TILE_SCAN_BUILD) --table $(TILE_SCAN_BUILD)/chains.rst
+
+# A copy of the netlist with a swap in chain 0, an open scan input in chain 1
+# and two renamed flops in chain 2 must fail in exactly those chains, and a
+# missing chain file must stop the check.
+tile-scan-shift-bad:
+	rm -rf $(TILE_SCAN_BAD) && mkdir -p $(TILE_SCAN_BAD)
+	$(PYTHON) scripts/scan_fault.py --chains $(TILE_SCAN_CHAINS) --swap 0 --open 1 --rename 2 \
+	  $(TILE_SCAN_NETLIST) $(TILE_SCAN_BAD)/lsc_tile.v
+	@output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SCAN_BAD)/lsc_tile.v \
+	  --work $(TILE_SCAN_BAD)/shift); \
+	status=$$?; echo "$$output"; \
+	failed=$$(echo "$$output" | awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" { print $$1 }' | tr '\n' ' '); \
+	if [ $$status -eq 1 ] && [ "$$failed" = "0 1 2 " ] \
+	  && echo "$$output" | grep -q '^scan shift: FAIL (3 of 4 chains)$$'; then \
+	  echo "the faulty netlist fails in chains 0, 1 and 2, as it must"; \
+	else \
+	  echo "the faulty netlist was not rejected as expected (exit $$status, failed chains: $$failed)"; exit 1; \
+	fi
+	@output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SCAN_NETLIST) \
+	  --chains $(TILE_SCAN_BAD)/missing.tsv --work $(TILE_SCAN_BAD)/missing); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^scan shift: FAIL (could not run: no chain file'; then \
+	  echo "a missing chain file stops the check, as it must"; \
+	else \
+	  echo "a missing chain file did not stop the check"; exit 1; \
+	fi
+
+# The same shift with the routed tile's cell and wire delays at one corner,
+# FF by default, where hold across clock branches is tightest. A hold miss
+# loses a bit, and a failed timing check makes its flop unknown.
+SCAN_CORNER ?= FF
+SCAN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(SCAN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(SCAN_CORNER)_nldm_220122.lib.gz \
+  $(SCAN_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(SCAN_CORNER)_nldm_211120.lib.gz \
+  $(SCAN_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(SCAN_CORNER)_nldm_211120.lib.gz \
+  $(SCAN_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(SCAN_CORNER)_nldm_211120.lib.gz \
+  $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(SCAN_CORNER)_nldm_220123.lib)
+TILE_SCAN_TIMED = build/scan-tile-$(SCAN_CORNER)
+
+tile-scan-shift-timed:
+	rm -rf $(TILE_SCAN_TIMED) && mkdir -p $(TILE_SCAN_TIMED)
+	SCAN_LIBS='$(strip $(SCAN_LIBS))' SCAN_NETLIST=$(TILE_SCAN_NETLIST) SCAN_DESIGN=lsc_tile \
+	  SCAN_SDC=constraints/lsc_tile/flow.sdc SCAN_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  SCAN_SDF=$(TILE_SCAN_TIMED)/lsc_tile.sdf \
+	  $(PNR_SCRIPT) tb/scan/shift_delays.tcl > $(TILE_SCAN_TIMED)/delays.log 2>&1 \
+	  || { tail -20 $(TILE_SCAN_TIMED)/delays.log; exit 1; }
+	$(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM_TIMED)' --netlist $(TILE_SCAN_NETLIST) \
+	  --work $(TILE_SCAN_TIMED) --sdf $(TILE_SCAN_TIMED)/lsc_tile.sdf

@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+"""Shifts a pseudo-random pattern and then all-zeros and all-ones flushes through every scan chain of a netlist in the simulator, and checks each scan output and each scan flop against the chain file."""
+
+import argparse
+import csv
+import glob
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+from string import Template
+
+CELL_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+SNAPSHOTS = 16
+
+
+class CannotRun(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def reference(name):
+    return name if SIMPLE_NAME.match(name) else f"\\{name} "
+
+
+def read_chains(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no chain file at {path}")
+    chains = {}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != ["chain", "position", "instance", "clock", "kind"]:
+            raise CannotRun(f"{path} has the columns {reader.fieldnames}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                chain = int(row["chain"])
+                position = int(row["position"])
+            except (TypeError, ValueError):
+                raise CannotRun(f"{path}:{line} cannot be read: {row}")
+            entry = chains.setdefault(chain, {"cells": [], "lockups": [], "clocks": []})
+            name = unescape(row["instance"])
+            if row["kind"] == "cell":
+                if position != len(entry["cells"]):
+                    raise CannotRun(f"{path}:{line} has position {position}, expected {len(entry['cells'])}")
+                entry["cells"].append(name)
+                if not entry["clocks"] or entry["clocks"][-1] != row["clock"]:
+                    entry["clocks"].append(row["clock"])
+            elif row["kind"] == "lockup":
+                entry["lockups"].append((position, name))
+            else:
+                raise CannotRun(f"{path}:{line} has the kind {row['kind']}")
+    if not chains:
+        raise CannotRun(f"{path} lists no chain")
+    if sorted(chains) != list(range(len(chains))):
+        raise CannotRun(f"{path} lists the chains {sorted(chains)}")
+    for chain, entry in chains.items():
+        if not entry["cells"]:
+            raise CannotRun(f"chain {chain} has no cell")
+    return chains
+
+
+def read_netlist(path, design):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no netlist at {path}")
+    ports = {}
+    instances = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if re.match(rf"^\s*module\s+{re.escape(design)}\b", line):
+                    inside = True
+                continue
+            if re.match(r"^\s*endmodule\b", line):
+                break
+            port = PORT.match(line)
+            if port:
+                direction, _, msb, lsb, names = port.groups()
+                width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 1
+                for name in names.split(","):
+                    ports[name.strip()] = (direction, width)
+                continue
+            instance = INSTANCE.match(line)
+            if instance and instance.group(1) not in KEYWORDS:
+                master, name = instance.groups()
+                instances[name.lstrip("\\")] = master
+    if not inside:
+        raise CannotRun(f"{path} has no module {design}")
+    if not instances:
+        raise CannotRun(f"{path} has no cell in {design}")
+    return ports, instances
+
+
+def read_models(folder):
+    models = {}
+    files = []
+    for group in CELL_GROUPS:
+        found = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_RVT_*.v")))
+        if not found:
+            raise CannotRun(f"no {group} cell models in {folder}")
+        files.extend(found)
+    for path in files:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^module\s+(\w+)\s*\(.*?^endmodule", text, re.MULTILINE | re.DOTALL):
+            models[match.group(1)] = match.group(0)
+    return files, models
+
+
+def write_threshold_models(path, masters, models):
+    # The kit models only the RVT cells. Every other threshold flavour gets a
+    # copy of its RVT twin under its own name, timing paths included, so that
+    # delay files annotate it like any other cell.
+    missing = []
+    lines = ["`timescale 1ns/10ps", "`celldefine"]
+    for master in sorted(masters):
+        if master in models:
+            continue
+        twin = re.sub(r"_ASAP7_75t_[A-Z]+$", "_ASAP7_75t_R", master)
+        if twin not in models:
+            missing.append(master)
+            continue
+        lines.append(re.sub(rf"^module\s+{twin}\b", f"module {master}", models[twin]))
+        lines.append("")
+    if missing:
+        raise CannotRun(f"no cell model for {', '.join(missing)}")
+    lines.append("`endcelldefine")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_testbench(args, template_path, path, ports, chains, cycles, snapshot_cycles, files):
+    if not os.path.isfile(template_path):
+        raise CannotRun(f"no testbench template at {template_path}")
+    holds = {}
+    for item in args.hold:
+        name, _, value = item.partition("=")
+        holds[name] = value
+    count = len(chains)
+    needed = {args.scan_in: ("input", count), args.scan_out: ("output", count), args.enable: ("input", 1)}
+    needed.update({clock: ("input", 1) for clock in args.clock})
+    for name, shape in needed.items():
+        if ports.get(name) != shape:
+            raise CannotRun(f"the design's port {name} is {ports.get(name)}, expected {shape}")
+    for name in holds:
+        if name not in ports or ports[name][0] != "input":
+            raise CannotRun(f"the design has no input {name} to hold")
+
+    connections = []
+    for name, (direction, width) in ports.items():
+        if name in (args.scan_in, args.scan_out, args.enable) or name in args.clock:
+            value = name
+        elif direction != "input":
+            value = ""
+        elif name in holds:
+            value = f"{width}'d{holds[name]}"
+        else:
+            value = f"{width}'d0"
+        connections.append(f"    .{name}({value})")
+
+    writes = []
+    for chain in sorted(chains):
+        for name in chains[chain]["cells"]:
+            writes.append(f"      $fwrite(state, \"%b\", dut.{reference(name)}.QN);")
+        writes.append("      $fwrite(state, \"\\n\");")
+
+    with open(template_path) as handle:
+        template = Template(handle.read())
+    annotation = ""
+    if args.sdf:
+        annotation = f"  initial $sdf_annotate(\"{os.path.abspath(args.sdf)}\", dut);\n\n"
+    text = template.substitute(
+        annotation=annotation,
+        chains=count,
+        cycles=cycles,
+        period_ns=f"{args.period:g}",
+        clocks="\n".join(f"  logic {clock} = 1'b0;" for clock in args.clock),
+        enable=args.enable,
+        scan_in=args.scan_in,
+        scan_out=args.scan_out,
+        design=args.design,
+        connections=",\n".join(connections),
+        stimulus=files["stimulus"],
+        response=files["response"],
+        state_file=files["state"],
+        snapshot_first=snapshot_cycles[0],
+        snapshot_last=snapshot_cycles[-1],
+        state_writes="\n".join(writes),
+        rise="\n".join(f"      {clock} = 1'b1;" for clock in args.clock),
+        fall="\n".join(f"      {clock} = 1'b0;" for clock in args.clock),
+    )
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def to_mask(bits, wanted):
+    value = 0
+    for index, bit in enumerate(bits):
+        if bit == wanted:
+            value |= 1 << index
+    return value
+
+
+def analyse_output(pattern, response, search_limit):
+    total = len(pattern)
+    ones_in = to_mask(pattern, "1")
+    ones_out = to_mask(response, "1")
+    unknown_out = to_mask(response, "x") | to_mask(response, "z")
+
+    def mismatches(latency, inverted, first=None, last=None):
+        first = latency if first is None else max(first, latency)
+        last = total if last is None else last
+        if first >= last:
+            return 0, 0
+        window = ((1 << (last - first)) - 1) << first
+        expected = (ones_in << latency) ^ (window if inverted else 0)
+        differ = (expected ^ ones_out) & window & ~unknown_out
+        return bin(differ).count("1"), bin(unknown_out & window).count("1")
+
+    matches = []
+    for latency in range(search_limit + 1):
+        for inverted in (False, True):
+            differ, unknown = mismatches(latency, inverted)
+            if differ == 0 and unknown == 0:
+                matches.append((latency, inverted))
+    return matches, mismatches
+
+
+def analyse(chains, pattern, response_lines, states, sections):
+    count = len(chains)
+    random_cycles, zero_cycles, _ = sections
+    longest = max(len(entry["cells"]) for entry in chains.values())
+    most_lockups = max(len(entry["lockups"]) for entry in chains.values())
+    search_limit = longest + most_lockups
+    results = []
+    for chain in sorted(chains):
+        entry = chains[chain]
+        cells = len(entry["cells"])
+        inverted = cells % 2 == 1
+        column = count - 1 - chain
+        stream_in = [line[column] for line in pattern]
+        stream_out = [line[column] for line in response_lines]
+        matches, mismatches = analyse_output(stream_in, stream_out, search_limit)
+        shifted, unknown = mismatches(cells, inverted)
+        section_errors = [
+            mismatches(cells, inverted, 0, random_cycles)[0],
+            mismatches(cells, inverted, random_cycles, random_cycles + zero_cycles)[0],
+            mismatches(cells, inverted, random_cycles + zero_cycles)[0],
+        ]
+
+        wrong_flops = []
+        for snapshot, cycle in enumerate(states["cycles"]):
+            line = states["lines"][snapshot][chain]
+            if len(line) != cells:
+                raise CannotRun(f"chain {chain} has {len(line)} flops in the state file, {cells} in the chain file")
+            for position, bit in enumerate(line):
+                driven = pattern[cycle - 1 - position][column]
+                expected = driven if position % 2 == 1 else ("1" if driven == "0" else "0")
+                if bit != expected and position not in wrong_flops:
+                    wrong_flops.append(position)
+
+        if len(matches) == 1:
+            measured = f"{matches[0][0]}"
+            measured_inversion = "inverted" if matches[0][1] else "true"
+        elif not matches:
+            measured, measured_inversion = "none", "-"
+        else:
+            measured, measured_inversion = "ambiguous", "-"
+        passed = (shifted == 0 and unknown == 0 and matches == [(cells, inverted)] and not wrong_flops)
+        results.append({
+            "chain": chain,
+            "cells": cells,
+            "lockups": len(entry["lockups"]),
+            "inversion": "inverted" if inverted else "true",
+            "measured": measured,
+            "measured_inversion": measured_inversion,
+            "sections": section_errors,
+            "unknown": unknown,
+            "wrong_flops": [entry["cells"][position] for position in sorted(wrong_flops)],
+            "wrong_positions": sorted(wrong_flops),
+            "passed": passed,
+        })
+    return results
+
+
+def read_states(path, count, cycles):
+    if not os.path.isfile(path):
+        raise CannotRun(f"the simulation wrote no state file {path}")
+    with open(path) as handle:
+        lines = [line.strip().lower() for line in handle if line.strip()]
+    if len(lines) != count * len(cycles):
+        raise CannotRun(f"{path} has {len(lines)} lines, expected {count * len(cycles)}")
+    return {"cycles": cycles, "lines": [lines[index * count:(index + 1) * count] for index in range(len(cycles))]}
+
+
+def write_table(path, chains, args):
+    rows = [("chain", "input", "output", "flops", "lockup latches", "clock branches", "output")]
+    for chain in sorted(chains):
+        entry = chains[chain]
+        cells = len(entry["cells"])
+        rows.append((
+            str(chain + args.chain_offset),
+            f"``{args.scan_in}[{chain}]``",
+            f"``{args.scan_out}[{chain}]``",
+            f"{cells:,}",
+            str(len(entry["lockups"])),
+            str(len(set(entry["clocks"]))),
+            "inverted" if cells % 2 else "true",
+        ))
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {value}" for value in row[1:])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def balance(chains, tolerance):
+    lengths = [len(chains[chain]["cells"]) for chain in sorted(chains)]
+    mean = sum(lengths) / len(lengths)
+    worst = max(abs(length - mean) / mean for length in lengths)
+    return lengths, mean, worst, worst <= tolerance
+
+
+def run(args):
+    chains = read_chains(args.chains)
+    ports, instances = read_netlist(args.netlist, args.design)
+    if args.sdf and not os.path.isfile(args.sdf):
+        raise CannotRun(f"no delay file at {args.sdf}")
+
+    # chain file against the netlist
+    chained = set()
+    for chain in sorted(chains):
+        entry = chains[chain]
+        for name in entry["cells"]:
+            master = instances.get(name)
+            if master is None:
+                raise CannotRun(f"chain {chain}: {name} is not in the netlist")
+            if not master.startswith("SDFH"):
+                raise CannotRun(f"chain {chain}: {name} is a {master}, not a scan flop")
+            chained.add(name)
+        for _, name in entry["lockups"]:
+            master = instances.get(name)
+            if master is None or not master.startswith("DLL"):
+                raise CannotRun(f"chain {chain}: lockup latch {name} is {master or 'not in the netlist'}")
+    flops = {name for name, master in instances.items() if re.match(r"^(SDF|DFF)", master)}
+    unchained = sorted(flops - chained)
+    if len(chained) != sum(len(entry["cells"]) for entry in chains.values()):
+        raise CannotRun("the chain file lists a flop twice")
+
+    lengths, mean, worst, balanced = balance(chains, args.tolerance)
+    print(f"chain file: {len(chains)} chains, {len(chained):,} flops, "
+          f"{sum(len(entry['lockups']) for entry in chains.values())} lockup latches")
+    print(f"balance: lengths {', '.join(str(length) for length in lengths)}, mean {mean:.1f}, "
+          f"{100 * worst:.2f}% from the mean at most, allowed {100 * args.tolerance:.0f}%: "
+          f"{'pass' if balanced else 'FAIL'}")
+    print(f"flops outside the chains: {len(unchained)}"
+          + (f" (first {', '.join(unchained[:3])})" if unchained else ""))
+
+    # stimulus
+    longest = max(lengths)
+    most_lockups = max(len(entry["lockups"]) for entry in chains.values())
+    random_cycles = longest + most_lockups + args.margin
+    flush_cycles = longest + args.margin
+    sections = (random_cycles, flush_cycles, flush_cycles)
+    cycles = sum(sections)
+    if args.margin < SNAPSHOTS:
+        raise CannotRun(f"a margin of {args.margin} leaves no room for {SNAPSHOTS} snapshots")
+    snapshot_cycles = list(range(random_cycles - SNAPSHOTS + 1, random_cycles + 1))
+    generator = random.Random(args.seed)
+    count = len(chains)
+    pattern = []
+    for cycle in range(cycles):
+        if cycle < random_cycles:
+            pattern.append("".join(generator.choice("01") for _ in range(count)))
+        elif cycle < random_cycles + flush_cycles:
+            pattern.append("0" * count)
+        else:
+            pattern.append("1" * count)
+
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    files = {
+        "stimulus": os.path.join(work, "stimulus.txt"),
+        "response": os.path.join(work, "response.txt"),
+        "state": os.path.join(work, "state.txt"),
+    }
+    for path in (files["response"], files["state"]):
+        if os.path.exists(path):
+            os.remove(path)
+    with open(files["stimulus"], "w") as handle:
+        handle.write("\n".join(pattern) + "\n")
+
+    # models, testbench and file list
+    model_files, models = read_models(args.models)
+    threshold_models = os.path.join(work, "threshold_models.v")
+    write_threshold_models(threshold_models, set(instances.values()), models)
+    testbench = os.path.join(work, "scan_shift_tb.sv")
+    write_testbench(args, args.template, testbench, ports, chains, cycles, snapshot_cycles, files)
+    file_list = os.path.join(work, "files.f")
+    with open(file_list, "w") as handle:
+        for path in model_files + [threshold_models, os.path.abspath(args.netlist), testbench]:
+            handle.write(path + "\n")
+    if args.table:
+        write_table(args.table, chains, args)
+
+    # simulation
+    if not args.simulator:
+        raise CannotRun("no simulator command was given")
+    environment = dict(os.environ, SCAN_FILES=file_list, SCAN_TOP="scan_shift_tb", SCAN_WORK=work,
+                       SCAN_SEED=str(args.seed))
+    log = os.path.join(work, "simulation.log")
+    print(f"shift: {cycles:,} cycles at {args.period:g} ns ({random_cycles:,} random, "
+          f"{flush_cycles:,} zeros, {flush_cycles:,} ones), seed {args.seed}")
+    start = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(args.simulator, shell=True, cwd=work, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"the simulator ran past {args.timeout} s (log {log})")
+    seconds = time.monotonic() - start
+    print(f"simulator: exit {status} after {seconds:.0f} s, log {log}")
+    if status != 0:
+        with open(log) as handle:
+            tail = handle.readlines()[-15:]
+        sys.stdout.write("".join("    " + line for line in tail))
+        raise CannotRun(f"the simulator exited with {status}")
+
+    if not os.path.isfile(files["response"]):
+        raise CannotRun(f"the simulation wrote no {files['response']}")
+    with open(files["response"]) as handle:
+        response_lines = [line.strip().lower() for line in handle if line.strip()]
+    if len(response_lines) != cycles or any(len(line) != count for line in response_lines):
+        raise CannotRun(f"{files['response']} has {len(response_lines)} lines, expected {cycles} of {count} bits")
+    states = read_states(files["state"], count, snapshot_cycles)
+
+    results = analyse(chains, pattern, response_lines, states, sections)
+    header = f"{'chain':>5} {'flops':>6} {'lockups':>7} {'output':>8} {'measured':>8} {'polarity':>8} " \
+             f"{'random':>6} {'zeros':>5} {'ones':>5} {'x':>5} {'order':>5}  result"
+    print(header)
+    for result in results:
+        random_errors, zero_errors, one_errors = result["sections"]
+        print(f"{result['chain'] + args.chain_offset:>5} {result['cells']:>6} {result['lockups']:>7} "
+              f"{result['inversion']:>8} {result['measured']:>8} {result['measured_inversion']:>8} "
+              f"{random_errors:>6} {zero_errors:>5} {one_errors:>5} {result['unknown']:>5} "
+              f"{len(result['wrong_flops']):>5}  {'pass' if result['passed'] else 'FAIL'}")
+    for result in results:
+        if result["wrong_flops"]:
+            shown = ", ".join(f"{position} {name}" for position, name
+                              in zip(result["wrong_positions"][:4], result["wrong_flops"][:4]))
+            print(f"chain {result['chain'] + args.chain_offset}: {len(result['wrong_flops'])} flops "
+                  f"not holding their bit ({shown})")
+    failed = sum(1 for result in results if not result["passed"])
+    return failed, balanced, len(results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", required=True, help="module name of the netlist's top")
+    parser.add_argument("--chains", required=True, help="chain file of the stitch")
+    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--template", required=True, help="testbench template")
+    parser.add_argument("--work", required=True, help="build folder of the run")
+    parser.add_argument("--simulator", default=os.environ.get("SCAN_SIM", ""),
+                        help="shell command that compiles and runs $SCAN_FILES with top $SCAN_TOP in $SCAN_WORK")
+    parser.add_argument("--clock", action="append", default=[], help="shift clock input, in phase with the others")
+    parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE for an input that is not 0")
+    parser.add_argument("--period", type=float, default=5.0, help="shift period in ns")
+    parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tolerance", type=float, default=0.10, help="allowed spread of a chain from the mean")
+    parser.add_argument("--chain-offset", type=int, default=0, help="number of the level's first chain")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulator")
+    parser.add_argument("--table", help="reStructuredText table of the chains to write")
+    parser.add_argument("--sdf", help="delay file to annotate, for a run with cell and wire delays")
+    args = parser.parse_args()
+    if not args.clock:
+        args.clock = ["clk"]
+
+    try:
+        failed, balanced, count = run(args)
+    except CannotRun as reason:
+        print(f"scan shift: FAIL (could not run: {reason})")
+        sys.exit(1)
+    if failed or not balanced:
+        parts = [f"{failed} of {count} chains"] if failed else []
+        if not balanced:
+            parts.append("balance")
+        print(f"scan shift: FAIL ({', '.join(parts)})")
+        sys.exit(1)
+    print(f"scan shift: PASS ({count} chains)")
+
+
+if __name__ == "__main__":
+    main()
