@@ -200,10 +200,8 @@ module cuphea_lsc #(
   assign tile_scan_in   = scan_in[31:0] & {32{scan_shift}};
   assign scan_out[31:0] = tile_scan_out & {32{scan_shift}};
 
-  // tiles
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile0 (
+  // tiles, hardened with their default lane count, which LANES must equal
+  lsc_tile u_tile0 (
     .clk         (clk),
     .rst_n       (tile_rst_n[0]),
     .scan_en     (scan_shift),
@@ -227,9 +225,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[63:0])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile1 (
+  lsc_tile u_tile1 (
     .clk         (clk),
     .rst_n       (tile_rst_n[1]),
     .scan_en     (scan_shift),
@@ -253,9 +249,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[127:64])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile2 (
+  lsc_tile u_tile2 (
     .clk         (clk),
     .rst_n       (tile_rst_n[2]),
     .scan_en     (scan_shift),
@@ -279,9 +273,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[191:128])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile3 (
+  lsc_tile u_tile3 (
     .clk         (clk),
     .rst_n       (tile_rst_n[3]),
     .scan_en     (scan_shift),
@@ -305,9 +297,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[255:192])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile4 (
+  lsc_tile u_tile4 (
     .clk         (clk),
     .rst_n       (tile_rst_n[4]),
     .scan_en     (scan_shift),
@@ -331,9 +321,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[319:256])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile5 (
+  lsc_tile u_tile5 (
     .clk         (clk),
     .rst_n       (tile_rst_n[5]),
     .scan_en     (scan_shift),
@@ -357,9 +345,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[383:320])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile6 (
+  lsc_tile u_tile6 (
     .clk         (clk),
     .rst_n       (tile_rst_n[6]),
     .scan_en     (scan_shift),
@@ -383,9 +369,7 @@ module cuphea_lsc #(
     .req_lanes   (tile_req_lanes[447:384])
   );
 
-  lsc_tile #(
-    .LANES (LANES)
-  ) u_tile7 (
+  lsc_tile u_tile7 (
     .clk         (clk),
     .rst_n       (tile_rst_n[7]),
     .scan_en     (scan_shift),
