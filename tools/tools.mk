@@ -102,3 +102,6 @@ SCAN_SIM_TIMED = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP --threads $(or 
 # an OpenROAD script run by the router outside the flow, such as the scan
 # shift test's delay file
 PNR_SCRIPT = $(PNR_EXE) -no_init -exit
+
+# four-state simulation of the RTL from unknown flops, for scripts/fourstate.sh
+FOURSTATE_SIM = $(SIM_EXE) sim --threads 4 -nospecify
