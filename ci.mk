@@ -11,7 +11,7 @@ CI_STEPS = ci-function \
   tile-place tile-check-floorplan tile-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
-  ci-early-tile ci-top-synth ci-early-top
+  ci-early-tile ci-top-synth ci-early-top fourstate
 
 .PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
@@ -110,3 +110,8 @@ ci-top-synth: tile-views
 
 ci-early-top: $(TOP_NETLIST)
 	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-early-top,--early $(TOP_NETLIST))
+
+# four-state simulation: no control output unknown after reset
+.PHONY: fourstate
+fourstate:
+	FOURSTATE_SIM='$(FOURSTATE_SIM)' sh scripts/fourstate.sh

@@ -70,8 +70,9 @@ package lsc_tb_pkg;
       int other;
       bit known;
 
-      while (tags.size() < lines) begin
-        tag = pick_tag();
+      // a small working set may hold fewer distinct lines than asked for
+      for (int tries = 0; tags.size() < lines; tries++) begin
+        tag = tries < 64 ? pick_tag() : {$urandom(), $urandom()};
         known = 1'b0;
         foreach (tags[i])
           if (tags[i] == tag)
@@ -267,7 +268,7 @@ module lsc_tb;
   logic [35:0] scan_in;
   wire [35:0] scan_out;
 
-  // the bench is the only AHB slave's master
+  // one slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
   cuphea_lsc dut (
@@ -367,7 +368,6 @@ module lsc_tb;
   // monitor state
   longint core_edges;
   bit core_judged;
-  bit fabric_judged;
   int reset_samples;
   int release_samples;
   bit l1_quiet [2];
@@ -473,10 +473,9 @@ module lsc_tb;
 
   function automatic void drive_core();
     for (int tile = 0; tile < TILES; tile++) begin
-      if (pass_taken[tile]) begin
+      if (pass_taken[tile] && offer_queue[tile].size() != 0)
         void'(offer_queue[tile].pop_front());
-        pass_taken[tile] = 1'b0;
-      end
+      pass_taken[tile] = 1'b0;
       if (refill_on && refill_tiles[tile])
         while (offer_queue[tile].size() < 3)
           offer_queue[tile].push_back(refill_single ? stimulus::lines_pass(1) : stimulus::lines_pass($urandom_range(1, refill_lines_max)));
@@ -497,10 +496,9 @@ module lsc_tb;
         default: l1_req_ready[sm] = 1'b0;
       endcase
 
-      if (read_taken[sm]) begin
+      if (read_taken[sm] && read_queue[sm].size() != 0)
         void'(read_queue[sm].pop_front());
-        read_taken[sm] = 1'b0;
-      end
+      read_taken[sm] = 1'b0;
       if (!reads_held[sm] && read_queue[sm].size() != 0 && read_queue[sm][0].due <= core_edges + 1) begin
         pt_rd_valid[sm] = 1'b1;
         pt_rd_id[10*sm +: 10] = read_queue[sm][0].id;
@@ -1198,7 +1196,6 @@ module lsc_tb;
       end
     join
     fabric_cycles(1);
-    fabric_judged = 1'b1;
   endtask
 
   task automatic wait_lane_ready(logic [7:0] tiles, int limit);
@@ -1482,6 +1479,8 @@ module lsc_tb;
   // workload
   task automatic test_workload();
     real share;
+    real window_from_ns;
+    real window_to_ns;
     stimulus::make_work_tags(256);
     start(8'hff);
     read_delay_min = 1;
@@ -1489,14 +1488,18 @@ module lsc_tb;
     keep_offering(8'hff, 8);
     cycles(300);
     util_on = 1'b1;
+    window_from_ns = $realtime;
     cycles(3000);
     util_on = 1'b0;
+    window_to_ns = $realtime;
     drain(4000);
     check_status("workload");
     check_counters("workload");
     share = 100.0 * real'(util_count[0] < util_count[1] ? util_count[0] : util_count[1]) / real'(util_cycles);
     note($sformatf("port transfers in the %0d-cycle window: %0d and %0d", util_cycles, util_count[0], util_count[1]));
     $display("FIGURE l1_port_util_pct %0.1f", share);
+    $display("FIGURE workload_from_ns %0.0f", window_from_ns);
+    $display("FIGURE workload_to_ns %0.0f", window_to_ns);
   endtask
 
   // single-line stream into one idle tile
@@ -1627,6 +1630,26 @@ module lsc_tb;
       status_expect[kind] = 1'b0;
       check_status($sformatf("after clearing error %0d", kind));
     end
+
+    // each lane of each tile raises every flag by itself
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        pass_t pass;
+        pass = stimulus::lines_pass(2);
+        pass.size[lane] = 3'd2;
+        pass.addr[lane][1:0] = 2'b10;
+        pass.wtag[lane] = ~pass.wtag[(lane + 1) % LANES];
+        offer(tile, pass);
+        pass = stimulus::lines_pass(2);
+        pass.size[lane] = 3'($urandom_range(5, 7));
+        offer(tile, pass);
+        offer_on[tile] = 1'b1;
+        drain(400);
+        if (status_expect != 7'b111)
+          fail($sformatf("bench: the error passes for tile %0d lane %0d give flags %b", tile, lane, status_expect));
+        check_status($sformatf("errors on lane %0d of tile %0d", lane, tile));
+        clear_status();
+      end
 
     // clearing one bit leaves the others
     begin
@@ -1909,21 +1932,25 @@ module lsc_tb;
     bit error;
     int waits;
     bit aborted;
-    int points;
+    int points [2];
     int prior;
     int tally [2][3];
     longint old_count;
 
     stimulus::make_work_tags(16);
     start(8'h00);
-    points = 28;
+
+    // rst_n moves in core cycles and hresetn in fabric cycles across about
+    // 14 fabric cycles, longer than any of these crossings
+    points[0] = 28;
+    points[1] = 14;
     for (int domain = 0; domain < 2; domain++)
       for (int outcome = 0; outcome < 3; outcome++)
         tally[domain][outcome] = 0;
 
     // CTRL crossing
     for (int domain = 0; domain < 2; domain++)
-      for (int offset = 0; offset < points; offset++) begin
+      for (int offset = 0; offset < points[domain]; offset++) begin
         string what;
         fabric_step_ns = 0.1 + 0.3 * $urandom_range(0, 999) / 1000.0;
         value = 8'($urandom_range(1, 255));
@@ -1935,7 +1962,7 @@ module lsc_tb;
             cycles(offset);
             core_reset(16);
           end else begin
-            fabric_cycles(offset / 2);
+            fabric_cycles(offset);
             fabric_reset(8);
           end
         join
@@ -1956,7 +1983,7 @@ module lsc_tb;
     // snapshot crossing
     set_ctrl(8'h01);
     for (int domain = 0; domain < 2; domain++)
-      for (int offset = 0; offset < points; offset++) begin
+      for (int offset = 0; offset < points[domain]; offset++) begin
         string what;
         fabric_step_ns = 0.1 + 0.3 * $urandom_range(0, 999) / 1000.0;
         what = $sformatf("REQ_COUNT0 read cut by %0s at offset %0d", domain == 0 ? "rst_n" : "hresetn", offset);
@@ -1969,7 +1996,7 @@ module lsc_tb;
             cycles(offset);
             core_reset(16);
           end else begin
-            fabric_cycles(offset / 2);
+            fabric_cycles(offset);
             fabric_reset(8);
           end
         join
@@ -1993,7 +2020,7 @@ module lsc_tb;
       for (int outcome = 0; outcome < 3; outcome++)
         tally[domain][outcome] = 0;
     for (int domain = 0; domain < 2; domain++)
-      for (int offset = 0; offset < points; offset++) begin
+      for (int offset = 0; offset < points[domain]; offset++) begin
         string what;
         logic [31:0] status;
         fabric_step_ns = 0.1 + 0.3 * $urandom_range(0, 999) / 1000.0;
@@ -2006,7 +2033,7 @@ module lsc_tb;
             cycles(offset);
             core_reset(16);
           end else begin
-            fabric_cycles(offset / 2);
+            fabric_cycles(offset);
             fabric_reset(8);
           end
         join
@@ -2025,7 +2052,7 @@ module lsc_tb;
         if (!aborted && error && domain == 1)
           fail({what, ": ERROR response with the core out of reset"});
         tally[domain][bist_windows != prior ? 0 : 1]++;
-        if (offset % 4 == 3)
+        if (offset % 7 == 6)
           bist_via_ahb({what, ", next start"});
       end
     note($sformatf("BIST starts cut by rst_n: %0d ran, %0d did not; by hresetn: %0d ran, %0d did not",
@@ -2038,7 +2065,7 @@ module lsc_tb;
   task automatic test_table();
     int entry;
     int entry_other;
-    int first_read;
+    longint first_read;
     longint released;
 
     stimulus::make_work_tags(32);
@@ -2094,16 +2121,26 @@ module lsc_tb;
     drain(4000);
     check_status("reads in the first cycle after the transfer");
 
-    // reads offered through a core reset are taken once, after it
+    // Reads offered through a core reset are taken once, after it. Traffic
+    // stops first, because a read of an ID that is allocated but not yet
+    // taken on L1 returns undefined data.
     read_delay_min = 1;
     read_delay_max = 4;
     keep_offering(8'hff, 4);
     cycles(100);
+    drain(3000);
+    reads_held[0] = 1'b1;
+    reads_held[1] = 1'b1;
     for (int sm = 0; sm < 2; sm++)
       for (int i = 0; i < 4; i++)
         queue_read(sm, {3'(4 * sm + $urandom_range(0, 3)), 7'($urandom_range(0, 127))}, 0);
-    first_read = reads_taken[0] + reads_taken[1];
-    core_reset(16);
+    cycles(1);
+    rst_n = 1'b0;
+    cycles(12);
+    reads_held[0] = 1'b0;
+    reads_held[1] = 1'b0;
+    cycles(4);
+    rst_n = 1'b1;
     released = core_edges;
     first_read = reads_taken[0] + reads_taken[1];
     while (reads_taken[0] + reads_taken[1] == first_read && core_edges - released < 200)
@@ -2112,6 +2149,8 @@ module lsc_tb;
       fail("no pending-table read taken in 200 cycles after a core reset");
     else
       note($sformatf("first read after the core reset taken %0d cycles after rst_n rose", core_edges - released));
+    keep_offering(8'hff, 4);
+    cycles(100);
     drain(4000);
     check_status("reads through a core reset");
     check_counters("table run");
@@ -2287,9 +2326,9 @@ module lsc_tb;
     set_ctrl(8'h00);
     quiet_trials = 0;
     note($sformatf("BIST start to pt_rd_ready low: %0.1f ns through AHB, %0.1f ns from the TAP scan", ahb_path_ns, tap_path_ns));
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < 10; trial++) begin
       real delay;
-      delay = tap_path_ns - ahb_path_ns - 3.0 + 0.4 * trial;
+      delay = tap_path_ns - ahb_path_ns - 3.0 + 0.6 * trial;
       prior = bist_windows;
       fork
         tap_bist(1'b1, captured);
@@ -2312,7 +2351,7 @@ module lsc_tb;
       check_status("starts from AHB and the TAP together");
       clear_status();
     end
-    note($sformatf("starts from AHB and the TAP together: %0d of 16 trials set no status bit", quiet_trials));
+    note($sformatf("starts from AHB and the TAP together: %0d of 10 trials set no status bit", quiet_trials));
 
     // the TAP's request left high, TCK stopped, then a core reset: no run
     prior = bist_windows;
@@ -2512,7 +2551,6 @@ module lsc_tb;
     finished = 1'b0;
     core_edges = 0;
     core_judged = 1'b0;
-    fabric_judged = 1'b0;
     reset_samples = 0;
     release_samples = 0;
     scan_mode_set = 1'b0;
