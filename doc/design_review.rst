@@ -27,7 +27,7 @@ each row, and the state column says whether it has run on the current design.
        queue per SM, so grants and ``req_ready`` come from registers
      - bench run ``backpressure`` (every pass checked against the requests
        out); figure ``line_stream_cycles``
-     - open
+     - passes
    * - R2
      - with every stage gated on advance and synchronous resets, a reset
        during a full stall cleared no valid bit, and stale requests left after
@@ -35,17 +35,17 @@ each row, and the state column says whether it has run on the current design.
      - high
      - gate enable is advance OR reset; valid bits and holding occupancy on the
        ungated clock
-     - bench run ``reset`` (core reset during a full stall, no
+     - bench run ``resets`` (core reset during a full stall, no
        ``l1_req_valid`` until a new pass); four-state simulation; gate-level
-       runs from random starts
-     - open
+       runs from random starts (sign-off ``gatesim``)
+     - passes in RTL
    * - R3
      - the pending-table port had no ready, so a read during reset, BIST or
        shift was dropped
      - high
      - ``pt_rd_ready``, a register, low in reset, BIST and shift
-     - bench runs ``reset`` and ``bist`` (reads held high through both)
-     - open
+     - bench runs ``resets`` and ``bist`` (reads held high through both)
+     - passes
    * - R4
      - the skew budget left out OCV, giving 118 to 140 ps across tiles against
        100 ps
@@ -60,7 +60,7 @@ each row, and the state column says whether it has run on the current design.
      - high
      - west strip of about 4 um and south strip of about 5 um
      - top floorplan check script; sign-off electrical check at the top
-     - open
+     - passes at placement
    * - R6
      - a mask datapath stacked north to south crossed the tile's midline at
        least 2,352 times in T10 and T11, against about 2,514 tracks
@@ -69,7 +69,7 @@ each row, and the state column says whether it has run on the current design.
        list and a tree multiplexer
      - tile congestion map and overflow at global route; cell count at first
        synthesis
-     - open
+     - passes, no overflow
    * - R7
      - scan mode came only from the TAP, random at power-up, and could hold
        every handshake low
@@ -77,7 +77,7 @@ each row, and the state column says whether it has run on the current design.
      - only ``scan_en`` AND ``scan_mode`` holds handshakes and blocks writes;
        BIST select is a core register cleared by ``rst_n``
      - four-state simulation with TCK idle; bench run ``scan``
-     - open
+     - passes
    * - R8
      - BIST could start during traffic and overwrite the lane maps of
        outstanding IDs
@@ -87,16 +87,16 @@ each row, and the state column says whether it has run on the current design.
        low during BIST
      - bench run ``bist`` (start during traffic refused, maps intact, AHB and
        TAP starts together)
-     - open
+     - passes
    * - R9
      - counters and sticky bits on the fabric clock missed core events, and a
        core-only reset lost pending configuration
      - medium
      - counters and sticky bits on the core clock, read by snapshot;
        configuration sent again when the core reset ends
-     - bench runs ``line_stream`` (counters equal requests) and ``reset``
+     - bench runs ``stream`` (counters equal requests) and ``resets``
        (core reset during a configuration write)
-     - open
+     - passes
    * - R10
      - RVT clock cells gave 628 ps nominal insertion against 600 ps
      - medium
@@ -110,7 +110,7 @@ each row, and the state column says whether it has run on the current design.
      - heads are active lanes only; inactive and absent lanes sort last with
        all-ones keys and contribute nothing
      - bench run ``partial``
-     - open
+     - passes
    * - S1
      - with TCK idle at power-up the TAP's BIST request holds a random level
        that no functional reset clears, so BIST could start after every core
@@ -120,15 +120,15 @@ each row, and the state column says whether it has run on the current design.
        since its reset; a request already high is acknowledged without a run
      - bench run ``bist`` (request left high, TCK stopped, core reset, no
        run)
-     - open
+     - passes
    * - S2
      - an AHB read of a core register while the core is held in reset waited
        for an acknowledge that never came, holding the bus
      - high
      - the fabric side synchronizes the core's reset state and ends such
        accesses, waiting ones included, with an ERROR response
-     - bench run ``reset`` (STATUS read under a held core reset)
-     - open
+     - bench run ``resets`` (STATUS read under a held core reset)
+     - passes
    * - S3
      - ``lane_ready`` was high during reset, and BIST or a disabled tile had
        no way to stop the tile taking a pass, so a masked ready gave duplicate
@@ -138,7 +138,7 @@ each row, and the state column says whether it has run on the current design.
        top register lowers it for BIST, disable and shift; the tile accepts on
        that same register
      - bench run ``refusal``
-     - open
+     - passes
    * - S4
      - the BIST select's rise was untimed in every mode, so a far table could
        miss the first march write
@@ -146,14 +146,14 @@ each row, and the state column says whether it has run on the current design.
      - no case value on the BIST select in bist mode, so its paths are timed
        at the core clock
      - sign-off timing in bist mode
-     - open
+     - written, not yet timed
    * - S5
      - a registered grant resting on another tile stalled a single-line
        stream once, giving 1,025 cycles against 1,024
      - medium
      - the tile's request register is a two-entry queue
-     - bench run ``line_stream`` into tile 1
-     - open
+     - bench run ``stream`` into tile 1
+     - passes
 
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.
