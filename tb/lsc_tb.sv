@@ -322,7 +322,7 @@ module lsc_tb;
   bit finished;
 
   // lane driver
-  typedef enum int {READY_ALWAYS, READY_ONE_IN_THREE, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_ONE_IN_THREE, READY_RANDOM, READY_LOW, READY_PATTERN, READY_BUDGET, READY_AT} ready_mode_t;
   pass_t offer_queue [TILES][$];
   bit offer_on [TILES];
   bit pass_taken [TILES];
@@ -333,6 +333,11 @@ module lsc_tb;
   bit [TILES-1:0] refill_tiles;
   ready_mode_t ready_mode [2];
   int ready_low_pct;
+  logic [31:0] ready_pattern [2];
+  longint ready_budget [2];
+  longint ready_edge [2];
+  bit edges_recorded [2];
+  longint taken_edges [2][$];
 
   // pending-table reader
   typedef struct {
@@ -378,8 +383,22 @@ module lsc_tb;
   logic [9:0] l1_last_id [2];
   logic [7:0] l1_last_wtag [2];
   bit scan_mode_set;
+  bit shift_seen;
   logic [6:0] status_expect;
   logic [6:0] status_unknown;
+
+  // lost port cycles of a lone tile: ready, nothing shown, and its oldest
+  // request past the latency bound
+  bit slot_check [2];
+  int slot_tile [2];
+  int slots_lost [2];
+  longint slot_first_lost [2];
+
+  // tiles whose lane_ready may fall only in the cycle after a transfer
+  logic [TILES-1:0] skid_rule;
+  logic [TILES-1:0] lane_ready_last;
+  logic [TILES-1:0] lane_taken_last;
+  int offers_refused [TILES];
 
   // statistics
   longint passes_taken [TILES];
@@ -493,6 +512,9 @@ module lsc_tb;
         READY_ALWAYS: l1_req_ready[sm] = 1'b1;
         READY_ONE_IN_THREE: l1_req_ready[sm] = ((core_edges + sm) % 3) != 0;
         READY_RANDOM: l1_req_ready[sm] = $urandom_range(0, 99) >= ready_low_pct;
+        READY_PATTERN: l1_req_ready[sm] = ready_pattern[sm][core_edges % 32];
+        READY_BUDGET: l1_req_ready[sm] = ready_budget[sm] > 0;
+        READY_AT: l1_req_ready[sm] = core_edges + 1 == ready_edge[sm];
         default: l1_req_ready[sm] = 1'b0;
       endcase
 
@@ -540,6 +562,7 @@ module lsc_tb;
     end
     status_expect = '0;
     status_unknown = '0;
+    shift_seen = 1'b0;
   endfunction
 
   function automatic void take_pass(int tile, longint edge_index);
@@ -613,6 +636,10 @@ module lsc_tb;
       return;
 
     head = expected[tile].pop_front();
+    if (ready_mode[sm] == READY_BUDGET)
+      ready_budget[sm]--;
+    if (edges_recorded[sm])
+      taken_edges[sm].push_back(edge_index);
     requests_taken[sm]++;
     count_expect[sm]++;
     if (util_on)
@@ -716,6 +743,15 @@ module lsc_tb;
     in_reset = reset_samples > RESET_ACTS;
     quiet_mode = scan_en === 1'b1 && scan_mode_set;
 
+    // A shift leaves every scanned flop with shifted data, so from its first
+    // cycle until the next core reset only the held-low outputs are judged.
+    if (quiet_mode && !shift_seen) begin
+      shift_seen = 1'b1;
+      for (int sm = 0; sm < 2; sm++)
+        for (int i = 0; i < returns[sm].size(); i++)
+          returns[sm][i].optional = 1'b1;
+    end
+
     // outputs held low
     if (in_reset || quiet_mode || (reset_samples == 0 && release_samples < 3)) begin
       string why;
@@ -734,6 +770,8 @@ module lsc_tb;
             fail($sformatf("pt_rd_data_valid[%0d] is %b %0s", sm, pt_rd_data_valid[sm], why));
         end
     end
+    if (shift_seen)
+      return;
 
     // passes
     for (int tile = 0; tile < TILES; tile++) begin
@@ -741,8 +779,24 @@ module lsc_tb;
         take_pass(tile, edge_index);
     end
 
+    // lane_ready falls only when the skid fills
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (skid_rule[tile] && lane_ready_last[tile] && !lane_taken_last[tile] && lane_ready[tile] !== 1'b1)
+        fail($sformatf("lane_ready[%0d] fell without a pass taken in the cycle before", tile));
+      if (skid_rule[tile] && lane_valid[tile] && lane_ready[tile] !== 1'b1)
+        offers_refused[tile]++;
+      lane_ready_last[tile] = lane_ready[tile] === 1'b1;
+      lane_taken_last[tile] = lane_valid[tile] && lane_ready[tile] === 1'b1;
+    end
+
     // requests
     for (int sm = 0; sm < 2; sm++) begin
+      if (slot_check[sm] && l1_req_ready[sm] && l1_req_valid[sm] === 1'b0 && reset_samples == 0 &&
+          expected[slot_tile[sm]].size() != 0 && edge_index - expected[slot_tile[sm]][0].pass_edge > 16) begin
+        if (slots_lost[sm] == 0)
+          slot_first_lost[sm] = edge_index;
+        slots_lost[sm]++;
+      end
       if (l1_waiting[sm] && reset_samples == 0 && !quiet_mode) begin
         if (l1_req_valid[sm] !== 1'b1)
           fail($sformatf("SM %0d: l1_req_valid fell before the request (ID %03h) was taken", sm, l1_last_id[sm]));
@@ -789,7 +843,7 @@ module lsc_tb;
 
   always @(negedge clk) begin
     if (core_judged && !finished) begin
-      if (rst_n !== 1'b1 || reset_samples != 0) begin
+      if (rst_n !== 1'b1 || reset_samples != 0 || shift_seen) begin
         bist_open = 1'b0;
         bist_ready_seen = 1'b0;
       end else if (scan_en === 1'b1 && scan_mode_set) begin
@@ -1412,6 +1466,8 @@ module lsc_tb;
       wait_ns(250.0);
       ahb_read(REG_BIST_STATUS, status);
       polls++;
+      if (status[0] && (status[2] || status[15:8] != 8'h00))
+        fail($sformatf("BIST_STATUS reads %08h while BIST runs, a result before the run has ended", status));
       if (!status[0] || polls > 20)
         break;
     end
@@ -1520,6 +1576,145 @@ module lsc_tb;
     check_counters("stream, after clearing REQ_COUNT0");
     check_status("stream");
     $display("FIGURE line_stream_cycles %0d", stream_cycles);
+    counter_wrap();
+  endtask
+
+  // clk and hclk come back to the same phase after this time
+  function automatic real joint_period_ns();
+    longint core_ps;
+    longint fabric_ps;
+    longint a;
+    longint b;
+    longint r;
+    core_ps = longint'(period_ns * 1000.0);
+    fabric_ps = longint'(fabric_ns * 1000.0);
+    a = core_ps;
+    b = fabric_ps;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return real'(core_ps / a * fabric_ps) / 1000.0;
+  endfunction
+
+  function automatic logic [11:0] count_register(int sm);
+    return sm == 0 ? REG_REQ_COUNT0 : REG_REQ_COUNT1;
+  endfunction
+
+  // A clear written with the port taking a request every cycle: the count
+  // read afterwards gives the port cycle of the clear, as an offset in core
+  // cycles from the start of the write.
+  task automatic find_clear_cycle(int sm, output real start_ns, output longint offset);
+    longint start_edge;
+    longint clear_edge;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int count;
+
+    taken_edges[sm].delete();
+    edges_recorded[sm] = 1'b1;
+    cycles(20);
+    @(posedge hclk);
+    #(fabric_ns / 4.0);
+    start_ns = $realtime;
+    start_edge = core_edges;
+    ahb_access(1'b1, count_register(sm), '0, data, error, waits, aborted, 1'b1);
+    judge_access(1'b1, count_register(sm), '0, error, waits, aborted);
+    cycles(20);
+    ready_mode[sm] = READY_LOW;
+    cycles(4);
+    edges_recorded[sm] = 1'b0;
+    ahb_read(count_register(sm), data);
+    count = taken_edges[sm].size();
+    offset = -1;
+    if (data < 2 || data > count - 3) begin
+      fail($sformatf("SM %0d: %0d requests counted after a clear, with %0d taken around it", sm, data, count));
+      return;
+    end
+    clear_edge = taken_edges[sm][count - data - 1];
+    if (taken_edges[sm][count - data - 2] != clear_edge - 1 || taken_edges[sm][count - data] != clear_edge + 1) begin
+      fail($sformatf("SM %0d: the port did not take a request in every cycle around the clear", sm));
+      return;
+    end
+    offset = clear_edge - start_edge;
+    count_expect[sm] = data;
+    note($sformatf("SM %0d: the clear acts on requests taken %0d core cycles after its write starts", sm, offset));
+  endtask
+
+  // The same write at the same phase, with one request taken in the cycle
+  // of the clear and the low half of the count all ones: nothing is counted.
+  task automatic clear_at_wrap(int sm, real start_ns, longint offset);
+    real joint_ns;
+    longint repeats;
+    longint start_edge;
+    longint taken_before;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+
+    joint_ns = joint_period_ns();
+    repeats = longint'(($realtime - start_ns) / joint_ns) + 1;
+    #(start_ns + repeats * joint_ns - $realtime);
+    start_edge = core_edges;
+    taken_before = requests_taken[sm];
+    ready_edge[sm] = start_edge + offset;
+    ready_mode[sm] = READY_AT;
+    ahb_access(1'b1, count_register(sm), '0, data, error, waits, aborted, 1'b1);
+    judge_access(1'b1, count_register(sm), '0, error, waits, aborted);
+    cycles(20);
+    ready_mode[sm] = READY_LOW;
+    if (requests_taken[sm] != taken_before + 1)
+      fail($sformatf("SM %0d: %0d requests taken around the clear at the wrap, expected one", sm, requests_taken[sm] - taken_before));
+    count_expect[sm] = 0;
+    ahb_read(count_register(sm), data);
+    if (data !== 32'h0)
+      fail($sformatf("SM %0d: REQ_COUNT%0d reads %08h after a clear at %08h with a request taken in the cycle of the clear",
+                     sm, sm, data, 32'hffff));
+  endtask
+
+  // both counters to 0000ffff, then each cleared in the cycle of a request
+  task automatic counter_wrap();
+    real start_ns [2];
+    longint offset [2];
+    int waited;
+
+    stimulus::make_work_tags(128);
+    keep_offering(8'hff, 8);
+    cycles(100);
+    for (int sm = 0; sm < 2; sm++) begin
+      find_clear_cycle(sm, start_ns[sm], offset[sm]);
+      ready_mode[sm] = READY_ALWAYS;
+    end
+    if (offset[0] < 0 || offset[1] < 0)
+      return;
+
+    for (int sm = 0; sm < 2; sm++) begin
+      ready_budget[sm] = 32'hffff - count_expect[sm];
+      ready_mode[sm] = READY_BUDGET;
+    end
+    waited = 0;
+    while (ready_budget[0] != 0 || ready_budget[1] != 0) begin
+      cycles(100);
+      waited += 100;
+      if (waited > 80000) begin
+        fail($sformatf("requests still owed after %0d cycles: %0d and %0d", waited, ready_budget[0], ready_budget[1]));
+        return;
+      end
+    end
+    cycles(10);
+    check_counters("counters at 0000ffff");
+
+    clear_at_wrap(0, start_ns[0], offset[0]);
+    clear_at_wrap(1, start_ns[1], offset[1]);
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    drain(4000);
+    check_counters("after the clears at the wrap");
+    check_status("counter wrap");
   endtask
 
   // uncontended latency
@@ -1548,6 +1743,107 @@ module lsc_tb;
     $display("FIGURE latency_cycles %0d", latency_worst);
   endtask
 
+  // A lone tile streams single-line passes while its L1 port follows a
+  // pattern. Whenever the port is ready and shows nothing, the oldest
+  // request of the tile must still be within the latency bound of its pass,
+  // and lane_ready may fall only in the cycle after a transfer.
+  task automatic paced_stream(int tile, logic [31:0] pattern, int passes, int gap_pct);
+    int sm;
+    longint from_edge;
+    sm = tile / 4;
+    ready_pattern[sm] = pattern;
+    ready_mode[sm] = READY_PATTERN;
+    for (int i = 0; i < passes; i++)
+      offer(tile, stimulus::lines_pass(1));
+    offer_gap_pct = gap_pct;
+    slots_lost[sm] = 0;
+    slot_tile[sm] = tile;
+    slot_check[sm] = 1'b1;
+    skid_rule[tile] = 1'b1;
+    offers_refused[tile] = 0;
+    from_edge = core_edges;
+    offer_on[tile] = 1'b1;
+    wait_requests(8'd1 << tile, 40 * passes);
+    slot_check[sm] = 1'b0;
+    skid_rule[tile] = 1'b0;
+    offer_gap_pct = 0;
+    ready_mode[sm] = READY_ALWAYS;
+    note($sformatf("tile %0d, L1 ready pattern %08h, %0d%% gaps: %0d passes out in %0d cycles, %0d offers refused", tile, pattern, gap_pct,
+                   passes, core_edges - from_edge, offers_refused[tile]));
+    if (slots_lost[sm] != 0)
+      fail($sformatf("tile %0d, L1 ready pattern %08h: the port was ready and empty in %0d cycles with a request due, first on edge %0d",
+                     tile, pattern, slots_lost[sm], slot_first_lost[sm]));
+    drain(1000);
+  endtask
+
+  // passes that a lone tile takes with its port stopped until lane_ready falls
+  task automatic fill_to_stall(int tile, output int taken);
+    longint first;
+    longint prior;
+    int quiet;
+    int waited;
+    first = passes_taken[tile];
+    offer_on[tile] = 1'b1;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 20 && waited < 400) begin
+      prior = passes_taken[tile];
+      cycles(1);
+      waited++;
+      quiet = passes_taken[tile] == prior ? quiet + 1 : 0;
+    end
+    if (quiet < 20)
+      fail($sformatf("tile %0d still took passes after %0d cycles with its port stopped", tile, waited));
+    taken = int'(passes_taken[tile] - first);
+  endtask
+
+  // A misaligned pass held in its tile by a stall, with a clean pass behind
+  // it: once its flag has been seen and cleared, nothing may set it again.
+  // The pass count is measured first, so that the misaligned pass is the
+  // last one to enter the pipeline before the skid fills.
+  task automatic stalled_recheck(int tile);
+    int sm;
+    int measured;
+    int taken;
+    int lane;
+    pass_t pass;
+    string what;
+    sm = tile / 4;
+    what = $sformatf("tile %0d stalled", tile);
+
+    // the first pass leaves the port's arbiter as the rounds below find it
+    send_and_drain(tile, stimulus::lines_pass(1));
+
+    ready_mode[sm] = READY_LOW;
+    for (int i = 0; i < 64; i++)
+      offer(tile, stimulus::lines_pass(1));
+    fill_to_stall(tile, measured);
+    clear_offers();
+    ready_mode[sm] = READY_ALWAYS;
+    drain(1000);
+
+    ready_mode[sm] = READY_LOW;
+    for (int i = 0; i < measured; i++) begin
+      pass = stimulus::lines_pass(1);
+      if (i == measured - 2) begin
+        lane = $urandom_range(0, LANES - 1);
+        pass.size[lane] = 3'($urandom_range(1, 4));
+        pass.addr[lane][0] = 1'b1;
+      end
+      offer(tile, pass);
+    end
+    fill_to_stall(tile, taken);
+    if (taken != measured)
+      fail($sformatf("%0s: %0d passes taken before the skid filled, %0d the first time", what, taken, measured));
+    check_status({what, " with its misaligned pass checked"});
+    clear_status();
+    cycles(20);
+    check_status({what, ", after its misaligned flag was cleared"});
+    ready_mode[sm] = READY_ALWAYS;
+    drain(1000);
+    check_status({what, ", after the stall"});
+  endtask
+
   // back pressure and ID exhaustion
   task automatic test_backpressure();
     stimulus::make_work_tags(96);
@@ -1564,6 +1860,22 @@ module lsc_tb;
     cycles(400);
     drain(6000);
     check_status("back pressure");
+
+    // lone tiles against L1 ready patterns
+    offer_gap_pct = 0;
+    read_delay_max = 8;
+    paced_stream(1, 32'h5555_5555, 64, 0);
+    paced_stream(6, 32'h6db6_db6d, 64, 0);
+    paced_stream(3, 32'h00ff_00ff, 64, 0);
+    paced_stream(4, 32'h0000_ffff, 64, 0);
+    paced_stream(0, 32'h1111_1111, 48, 0);
+    paced_stream(7, 32'h3333_3333, 64, 30);
+    paced_stream(2, 32'hffff_fffe, 64, 50);
+    check_status("lone tiles against L1 ready patterns");
+
+    // a stalled tile checks no pass twice
+    for (int tile = 0; tile < TILES; tile++)
+      stalled_recheck(tile);
 
     ready_mode[0] = READY_ALWAYS;
     ready_mode[1] = READY_ALWAYS;
@@ -1631,25 +1943,28 @@ module lsc_tb;
       check_status($sformatf("after clearing error %0d", kind));
     end
 
-    // each lane of each tile raises every flag by itself
+    // Each lane of each tile raises every flag by itself: at each size, the
+    // lane is misaligned by the highest address bit that the size covers,
+    // and every bad size code is used.
     for (int tile = 0; tile < TILES; tile++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        pass_t pass;
-        pass = stimulus::lines_pass(2);
-        pass.size[lane] = 3'd2;
-        pass.addr[lane][1:0] = 2'b10;
-        pass.wtag[lane] = ~pass.wtag[(lane + 1) % LANES];
-        offer(tile, pass);
-        pass = stimulus::lines_pass(2);
-        pass.size[lane] = 3'($urandom_range(5, 7));
-        offer(tile, pass);
-        offer_on[tile] = 1'b1;
-        drain(400);
-        if (status_expect != 7'b111)
-          fail($sformatf("bench: the error passes for tile %0d lane %0d give flags %b", tile, lane, status_expect));
-        check_status($sformatf("errors on lane %0d of tile %0d", lane, tile));
-        clear_status();
-      end
+      for (int lane = 0; lane < LANES; lane++)
+        for (int size = 1; size <= 4; size++) begin
+          pass_t pass;
+          pass = stimulus::lines_pass(2);
+          pass.size[lane] = 3'(size);
+          pass.addr[lane][3:0] = 4'(1 << (size - 1));
+          pass.wtag[lane] = ~pass.wtag[(lane + 1) % LANES];
+          offer(tile, pass);
+          pass = stimulus::lines_pass(2);
+          pass.size[lane] = 3'(5 + (size + lane + tile) % 3);
+          offer(tile, pass);
+          offer_on[tile] = 1'b1;
+          drain(400);
+          if (status_expect != 7'b111)
+            fail($sformatf("bench: the error passes for tile %0d lane %0d size %0d give flags %b", tile, lane, size, status_expect));
+          check_status($sformatf("errors on lane %0d of tile %0d, size %0d", lane, tile, size));
+          clear_status();
+        end
 
     // clearing one bit leaves the others
     begin
@@ -2153,6 +2468,17 @@ module lsc_tb;
     cycles(100);
     drain(4000);
     check_status("reads through a core reset");
+
+    // a free read offered in each cycle up to the core reset: its flag goes with the reset
+    for (int lead = 0; lead < 8; lead++) begin
+      int sm;
+      sm = lead % 2;
+      queue_read(sm, {3'(4 * sm + $urandom_range(0, 3)), 7'($urandom_range(0, 127))}, 0);
+      cycles(lead);
+      core_reset(16);
+      wait_ns(CTRL_SETTLE_NS);
+      check_status($sformatf("free read on SM %0d offered %0d cycles before rst_n fell", sm, lead));
+    end
     check_counters("table run");
   endtask
 
@@ -2304,6 +2630,45 @@ module lsc_tb;
     if (bist_windows != prior)
       fail($sformatf("refused BIST starts: %0d runs seen", bist_windows - prior));
 
+    // Every tile disabled, but tile 2 holds requests that its port cannot
+    // send, and then IDs that are not read: both starts are refused. A start
+    // right after the last read returns runs.
+    set_ctrl(8'h04);
+    auto_read[2] = 1'b0;
+    ready_mode[0] = READY_LOW;
+    for (int i = 0; i < 4; i++)
+      offer(2, stimulus::lines_pass($urandom_range(1, 3)));
+    offer_on[2] = 1'b1;
+    wait_offers_taken(8'h04, 200);
+    set_ctrl(8'h00);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    status_expect[BIST_REFUSED] = 1'b1;
+    wait_ns(100.0);
+    check_status("BIST start while tile 2 holds requests that its port cannot send");
+    clear_status();
+    ready_mode[0] = READY_ALWAYS;
+    wait_requests(8'h04, 500);
+    tap_bist(1'b1, captured);
+    cycles(100);
+    tap_bist(1'b0, captured);
+    status_expect[BIST_REFUSED] = 1'b1;
+    check_status("BIST start from the TAP with IDs of tile 2 outstanding");
+    clear_status();
+    if (bist_windows != prior)
+      fail($sformatf("BIST starts with tile 2 busy: %0d runs seen", bist_windows - prior));
+    read_back(2);
+    wait_reads(500);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    bist_poll_ahb(status);
+    expect_bist_pass(status, "BIST started right after the last read");
+    cycles(4);
+    if (bist_windows != prior + 1)
+      fail($sformatf("BIST started right after the last read: %0d runs seen, expected one", bist_windows - prior));
+    tap_bist(1'b0, captured);
+    if (captured[2] !== 1'b1 || captured[3] !== 1'b0 || captured[11:4] !== 8'h00)
+      fail($sformatf("BIST started right after the last read: the TAP's BIST register captured %03h", captured));
+    check_status("BIST started right after the last read");
+
     // a start right behind the write that disables every tile: a run or a refusal
     ahb_write(REG_CTRL, 32'h0);
     prior = bist_windows;
@@ -2378,7 +2743,7 @@ module lsc_tb;
     check_status("end of the BIST run");
   endtask
 
-  // scan mode holds every handshake low
+  // scan shifts into a busy block, each followed by a reset of both domains
   task automatic test_scan();
     longint passes_before;
     longint requests_before;
@@ -2388,66 +2753,87 @@ module lsc_tb;
     stimulus::make_work_tags(32);
     start(8'hff);
 
-    // lane maps outstanding, pipelines empty
-    for (int tile = 0; tile < TILES; tile++)
-      auto_read[tile] = 1'b0;
-    keep_offering(8'hff, 4);
-    cycles(150);
-    refill_on = 1'b0;
-    wait_requests(8'hff, 1000);
-    cycles(30);
-
     // scan_mode alone changes nothing
+    ready_mode[0] = READY_RANDOM;
+    ready_mode[1] = READY_RANDOM;
+    ready_low_pct = 20;
+    keep_offering(8'hff, 8);
     tap_scan_mode(1'b1);
     cycles(20);
 
-    // shift with passes and reads offered: nothing taken, nothing shown, no table written
-    scan_en = 1'b1;
-    passes_before = total_passes();
-    requests_before = requests_taken[0] + requests_taken[1];
-    reads_before = reads_taken[0] + reads_taken[1];
-    for (int tile = 0; tile < TILES; tile++) begin
-      read_back(tile);
-      offer(tile, stimulus::lines_pass(2));
-      offer(tile, stimulus::lines_pass(3));
-      offer_on[tile] = 1'b1;
-    end
-    repeat (60) begin
-      cycles(1);
-      scan_in = {$urandom(), 4'($urandom())};
-    end
-    if (total_passes() != passes_before || requests_taken[0] + requests_taken[1] != requests_before ||
-        reads_taken[0] + reads_taken[1] != reads_before)
-      fail($sformatf("scan shift: %0d passes, %0d requests and %0d reads taken",
-                     total_passes() - passes_before, requests_taken[0] + requests_taken[1] - requests_before,
-                     reads_taken[0] + reads_taken[1] - reads_before));
-    scan_en = 1'b0;
-    scan_in = '0;
-    drain(3000);
-    check_status("after a scan shift");
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      string what;
+      what = $sformatf("shift with SM %0d stalled", stalled);
 
-    // A shift may change any flop, so requests held in the tiles and at the
-    // ports are only checked to stay hidden, and a core reset follows.
-    ready_mode[0] = READY_LOW;
-    ready_mode[1] = READY_LOW;
-    keep_offering(8'hff, 8);
-    cycles(200);
-    scan_en = 1'b1;
-    cycles(40);
-    clear_offers();
-    reads_held[0] = 1'b1;
-    reads_held[1] = 1'b1;
-    scan_en = 1'b0;
-    core_reset(16);
+      // one SM's tiles hold passes and requests, the other SM streams
+      ready_mode[stalled] = READY_LOW;
+      ready_mode[1 - stalled] = READY_ALWAYS;
+      keep_offering(8'hff, 8);
+      cycles(80);
+
+      // shift with passes and reads offered: nothing taken, nothing shown
+      scan_en = 1'b1;
+      passes_before = total_passes();
+      requests_before = requests_taken[0] + requests_taken[1];
+      reads_before = reads_taken[0] + reads_taken[1];
+      for (int sm = 0; sm < 2; sm++)
+        for (int i = 0; i < 3; i++)
+          queue_read(sm, {3'(4 * sm + $urandom_range(0, 3)), 7'($urandom_range(0, 127))}, 0);
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      ready_low_pct = 50;
+      repeat ($urandom_range(40, 80)) begin
+        cycles(1);
+        scan_in = {$urandom(), 4'($urandom())};
+      end
+      if (total_passes() != passes_before || requests_taken[0] + requests_taken[1] != requests_before ||
+          reads_taken[0] + reads_taken[1] != reads_before)
+        fail($sformatf("%0s: %0d passes, %0d requests and %0d reads taken", what,
+                       total_passes() - passes_before, requests_taken[0] + requests_taken[1] - requests_before,
+                       reads_taken[0] + reads_taken[1] - reads_before));
+
+      // Nothing is offered from the last shift cycle until the reset has
+      // acted, because the flops hold shifted data until then. The fabric
+      // side shifts on hclk, so hresetn goes with rst_n.
+      refill_on = 1'b0;
+      reads_held[0] = 1'b1;
+      reads_held[1] = 1'b1;
+      ready_mode[0] = READY_LOW;
+      ready_mode[1] = READY_LOW;
+      clear_offers();
+      scan_en = 1'b0;
+      scan_in = '0;
+      fork
+        core_reset(16);
+        fabric_reset(8);
+      join
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+      wait_ns(40.0);
+
+      // every ID is free again, so the reads held through the shift return zeros
+      reads_held[0] = 1'b0;
+      reads_held[1] = 1'b0;
+      wait_reads(300);
+      check_status({what, ", reads after the reset"});
+      clear_status();
+      check_counters({what, ", after the reset"});
+      ahb_expect(REG_CTRL, 32'h0, '1, {what, ", CTRL after the reset"});
+      ahb_expect(REG_BIST_STATUS, 32'h0, '1, {what, ", BIST_STATUS after the reset"});
+
+      // traffic from reset against the model
+      set_ctrl(8'hff);
+      ready_mode[0] = READY_RANDOM;
+      ready_mode[1] = READY_RANDOM;
+      ready_low_pct = 20;
+      keep_offering(8'hff, 8);
+      cycles(200);
+      drain(4000);
+      check_status({what, ", traffic after the reset"});
+      check_counters({what, ", traffic after the reset"});
+    end
     ready_mode[0] = READY_ALWAYS;
     ready_mode[1] = READY_ALWAYS;
-    reads_held[0] = 1'b0;
-    reads_held[1] = 1'b0;
-    read_queue[0].delete();
-    read_queue[1].delete();
-    for (int tile = 0; tile < TILES; tile++)
-      auto_read[tile] = 1'b1;
-    wait_ns(CTRL_SETTLE_NS);
 
     // only a TAP reset clears scan_mode
     tap_scan_mode(1'b1);
@@ -2554,6 +2940,7 @@ module lsc_tb;
     reset_samples = 0;
     release_samples = 0;
     scan_mode_set = 1'b0;
+    shift_seen = 1'b0;
     status_expect = '0;
     status_unknown = '0;
     latency_worst = 0;
@@ -2584,12 +2971,24 @@ module lsc_tb;
       first_accept_edge[tile] = -1;
       last_accept_edge[tile] = -1;
       outstanding_count[tile] = 0;
+      offers_refused[tile] = 0;
       auto_read[tile] = 1'b1;
       for (int entry = 0; entry < ENTRIES; entry++)
         outstanding[tile][entry] = 1'b0;
     end
+    skid_rule = '0;
+    lane_ready_last = '0;
+    lane_taken_last = '0;
     for (int sm = 0; sm < 2; sm++) begin
       ready_mode[sm] = READY_ALWAYS;
+      ready_pattern[sm] = '1;
+      ready_budget[sm] = 0;
+      ready_edge[sm] = 0;
+      edges_recorded[sm] = 1'b0;
+      slot_check[sm] = 1'b0;
+      slot_tile[sm] = 0;
+      slots_lost[sm] = 0;
+      slot_first_lost[sm] = 0;
       read_taken[sm] = 1'b0;
       reads_held[sm] = 1'b0;
       l1_quiet[sm] = 1'b0;
@@ -2664,7 +3063,7 @@ module lsc_tb;
              core_phase_ns, fabric_phase_ns, tck_phase_ns);
     bist_allowed = test_name inside {"resets", "reset_sweep", "bist", "refusal"};
     case (test_name)
-      "reset_sweep": watchdog_ns = 150000.0;
+      "reset_sweep", "stream": watchdog_ns = 150000.0;
       "bist": watchdog_ns = 200000.0;
       "resets", "scan", "refusal": watchdog_ns = 40000.0;
       default: watchdog_ns = 20000.0;

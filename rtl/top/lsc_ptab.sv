@@ -99,6 +99,9 @@ module lsc_ptab (
 
   assign read_data = ram_rdata;
 
+  // no table write during a shift
+  no_write_in_shift: assert property (@(posedge clk) scan_shift |-> !ram_wen);
+
   // comparator and sticky fail
   always_ff @(posedge clk) begin
     if (!rst_n) begin
