@@ -19,9 +19,11 @@ sdc = ["constraints/cuphea_lsc/shift.sdc"]
 name = "bist"
 sdc = ["constraints/cuphea_lsc/bist.sdc"]
 
+# the layout's copy of the table abstract, with room in front of the pins
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lef = "build/cuphea_lsc/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "lsc_tile"

@@ -15,12 +15,9 @@ set core_clock core_clk
 set core_period 943
 set fabric_clock fabric_clk
 
-# The scan chains are gated off outside shift, so these delays find no path.
-# They stay, with no outside budget, so that no scan port is unconstrained.
-set scan_budget 0
-
 set here [file dirname [info script]]
 source $here/electrical.sdc
+source $here/tile_clock.sdc
 source /opt/signoff/sdc.tcl
 source $here/core_ports.sdc
 source $here/fabric_ports.sdc

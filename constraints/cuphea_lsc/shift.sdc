@@ -17,11 +17,9 @@ set core_clock scan_clk
 set core_period 5000
 set fabric_clock scan_hclk
 
-# the tester's scan budget, a fifth of the shift period each way
-set scan_budget 1000
-
 set here [file dirname [info script]]
 source $here/electrical.sdc
+source $here/tile_clock.sdc
 source /opt/signoff/sdc.tcl
 source $here/core_ports.sdc
 source $here/fabric_ports.sdc

@@ -90,9 +90,12 @@ foreach half_y $halves half {0 1} {
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    # the tap sits in the strip by the channel between the pair's tiles
+    # The tap sits in the strip by the channel between the pair's tiles. A
+    # buffer beside the pair node drives its wire, which would otherwise share
+    # the upper tile's branch and clock that tile 14 ps after the lower one.
     set channel_y [expr {[lindex [tile_origin [expr {2 * $pair + 1}]] 1] - $::channel / 2}]
-    lappend tap_nets [add_buffer clock_strip$pair $tree_master [expr {$::column_east + 2.0}] $channel_y $pair_net]
+    set branch_net [add_buffer clock_branch$pair $tree_master $trunk_x $pair_y $pair_net]
+    lappend tap_nets [add_buffer clock_strip$pair $tree_master [expr {$::column_east + 2.0}] $channel_y $branch_net]
   }
 }
 

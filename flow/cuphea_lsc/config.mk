@@ -13,7 +13,11 @@ TILE_VIEWS ?= $(PROJECT_ROOT)/build/lsc_tile/views
 export TILE_LEF ?= $(TILE_VIEWS)/lsc_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/lsc_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/lsc_tile_fast.lib
-TABLE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+# The kit's table abstract starts its M4 supply stripes 24 nm from the pin
+# edge, in line with a third of the pins, so no wire reaches those without a
+# short or an end-of-line fault. The flow reads a copy with the stripes and
+# the M4 obstruction held back (rules.mk).
+TABLE_LEF = $(TOP_BUILD)/macros/fakeregfile_128x64.lef
 TABLE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(TABLE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(TABLE_LIB)

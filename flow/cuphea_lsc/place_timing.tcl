@@ -45,4 +45,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(PAT
     [get_full_name $start] [get_full_name [$path_end pin]]]
 }
 
+# paths that leave or enter a tile, with the ideal clock arrival at its pin
+foreach {label side} {"from the tiles" -from "into the tiles" -to} {
+  set pins [expr {$side eq "-from" ? [get_pins u_tile*/clk] : [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]}]
+  set path_end [lindex [find_timing_paths -path_delay max $side $pins -sort_by_slack] 0]
+  puts [format "worst path %s: %.1f ps, %s -> %s" $label [sta::time_sta_ui [$path_end slack]] \
+    [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
+}
+report_checks -path_delay max -from [get_pins u_tile0/clk] -format full_clock -digits 1
+report_checks -path_delay max -to [get_pins u_tile0/lane_valid] -format full_clock -digits 1
+
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1

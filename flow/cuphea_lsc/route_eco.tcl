@@ -1,0 +1,105 @@
+# The lane inputs' hold at the fast corner shows only on extracted wires, so
+# the last hold repair and the port buffers go onto the routed layout.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_1_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CONSTRAINTS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extracted {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# each net's pins and the places of their cells, to find the nets to route again
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+extracted
+puts [format "route eco before: setup %.1f ps, hold %.1f ps (fast)" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+set before [net_shapes]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+
+# a buffer at every output port that a gate drives
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+    -buffer_name output_eco
+  incr added
+}
+puts "route eco: $added output ports buffered"
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+
+# Only the new and resized cells move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [dict get $statuses $name] in {PLACED}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+global_route -end_incremental
+
+# wires of every net whose pins changed or moved are routed again
+set after [net_shapes]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "route eco: $rerouted nets to route again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "route eco: the design has unrouted nets"
+}
+
+extracted
+puts [format "route eco after: setup %.1f ps, hold %.1f ps (fast)" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

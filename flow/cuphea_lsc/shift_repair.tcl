@@ -1,0 +1,51 @@
+# Repair under the shift constraints, which the flow's own constraints leave
+# out: the scan ports' long wires and the fabric to core crossings, which
+# the tester clocks in phase.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(SHIFT_FROM).odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_DIR)/shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set routed [expr {$::env(SHIFT_PARASITICS) eq "global_routing"}]
+if {$routed} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Hold elsewhere was repaired under the flow's constraints, so these
+# exceptions of this session alone leave only the crossings for hold.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -to [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]
+foreach clock {scan_clk scan_hclk tck} {
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+
+# In func the crossings keep a bound of one core period, which the hold
+# buffers must leave met.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
+
+puts [format "shift before: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+# Paths that the shift constraints hold constant look slack here, so the
+# setup repair may change the cells of failing paths alone.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -few_cells -skip_cell_moves -skip_last_gasp \
+  -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_remap -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+detailed_placement
+check_placement -verbose
+if {$routed} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts [format "shift after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(SHIFT_TO).odb
