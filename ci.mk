@@ -1,6 +1,6 @@
 # continuous integration
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # the equivalence checker refuses paths through the build link
 CI_BUILD := $(shell realpath -m build)
