@@ -146,7 +146,7 @@ each row, and the state column says whether it has run on the current design.
      - no case value on the BIST select in bist mode, so its paths are timed
        at the core clock
      - sign-off timing in bist mode
-     - written, not yet timed
+     - passes in the routed top's slack check
    * - S5
      - a registered grant resting on another tile stalled a single-line
        stream once, giving 1,025 cycles against 1,024

@@ -56,3 +56,8 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# a stuck cell in every table, which the BIST runs must report
+[[fault]]
+patch = "tests/faults/table_stuck_bit.patch"
+fails = "bench"
