@@ -105,3 +105,15 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -exit
 
 # four-state simulation of the RTL from unknown flops, for scripts/fourstate.sh
 FOURSTATE_SIM = $(SIM_EXE) sim --threads 4 -nospecify
+
+# Gate simulation of the block testbench on the final netlists, for
+# scripts/netlist_bench.py with NETSIM_FILES, NETSIM_TOP, NETSIM_PLUSARGS and
+# NETSIM_SEED set, without delays. Every flop and latch of the kit starts from
+# a random value of the seed: the TAP controller has no reset pin, and in
+# four-state logic it stays unknown however long TMS is held high.
+NETSIM_SIM = $(SIM_EXE) sim -f $$NETSIM_FILES --top $$NETSIM_TOP $$NETSIM_PLUSARGS -nospecify \
+  --threads $(or $(NETSIM_THREADS),4) --seed $$NETSIM_SEED -initreg random:$$NETSIM_SEED
+
+# the block's scan shift, from the same random start, since it loads scan_mode
+# through the TAP
+BLOCK_SCAN_SIM = $(SCAN_SIM) -initreg random:$$SCAN_SEED
