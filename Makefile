@@ -15,7 +15,7 @@ TILE_SOURCES = $(shell sed -e 's|//.*||' -e 's|^\s*#.*||' -e '/^\s*+/d' $(TILE_F
 TILE_CONSTRAINTS = $(wildcard constraints/lsc_tile/*.sdc)
 TILE_FLOW_SCRIPTS = flow/lsc_tile/config.mk \
   $(addprefix flow/lsc_tile/,outline.tcl pins.tcl pdn.tcl) \
-  $(addprefix flow/common/,scan_swap.tcl tapcell.tcl scan_stitch.tcl report_place.tcl report_congestion.tcl)
+  $(addprefix flow/common/,scan_swap.tcl tapcell.tcl scan_stitch.tcl scan_links.tcl report_place.tcl report_congestion.tcl)
 
 TILE_SYNTH = $(TILE_BUILD)/synth
 TILE_NETLIST = $(TILE_SYNTH)/lsc_tile.v

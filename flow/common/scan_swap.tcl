@@ -1,16 +1,29 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-  error "scan_en has no net"
+# A level whose scan enable is qualified inside it names the pin that carries
+# the qualified enable, as INSTANCE/PIN.
+if {[info exists ::env(SCAN_ENABLE_PIN)]} {
+  lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_term
+  set scan_enable [[[$block findInst $enable_inst] findITerm $enable_term] getNet]
+} else {
+  set scan_enable [[$block findBTerm scan_en] getNet]
 }
+if {$scan_enable eq "NULL"} {
+  error "the scan enable has no net"
+}
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
 # scan_replace crashes on this platform, so each DFFHQN is rebuilt here as the
 # SDFH of the same drive and threshold, under the same name. SI stays open
 # until the chains are stitched after global placement.
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
+  if {[llength $excluded] && [string match $excluded [$inst getName]]} {
+    incr kept
+    continue
+  }
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
     if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
@@ -40,4 +53,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops replaced by scan flops"
+puts "scan swap: $swapped flops replaced by scan flops, $kept instances left out"

@@ -54,4 +54,13 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/lane_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# scan: the top's own flops, the test access port's left out, take the
+# qualified enable that the tiles take, and form chains 32 to 35
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export SCAN_ENABLE_PIN = u_tile0/scan_en
+export SCAN_EXCLUDE = u_control.u_tap.*
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv

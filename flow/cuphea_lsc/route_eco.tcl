@@ -2,9 +2,18 @@
 # the last hold repair and the port buffers go onto the routed layout.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_1_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_CONSTRAINTS)
+# A second round repairs hold under the shift constraints, which the flow's
+# own constraints hold constant: the scan inputs, the chains and the
+# crossings between the in-phase scan clocks.
+set shift [expr {$::env(ECO_MODE) eq "shift"}]
+if {$shift} {
+  read_sdc $::env(PROJECT_SDC_DIR)/shift.sdc
+  source [file join [file dirname [info script]] shift_exceptions.tcl]
+} else {
+  read_sdc $::env(FLOW_CONSTRAINTS)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,7 +21,7 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 proc extracted {} {
-  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  set spef $::env(RESULTS_DIR)/$::env(ECO_TO)_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -37,7 +46,7 @@ proc net_shapes {} {
 }
 
 extracted
-puts [format "route eco before: setup %.1f ps, hold %.1f ps (fast)" \
+puts [format "route eco before, %s: setup %.1f ps, hold %.1f ps (fast)" $::env(ECO_MODE) \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 set before [net_shapes]
 set statuses [dict create]
@@ -48,7 +57,7 @@ global_route -start_incremental
 
 # a buffer at every output port that a gate drives
 set added 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$shift ? {} : [$block getBTerms]}] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -100,6 +109,6 @@ if {![design_is_routed]} {
 }
 
 extracted
-puts [format "route eco after: setup %.1f ps, hold %.1f ps (fast)" \
+puts [format "route eco after, %s: setup %.1f ps, hold %.1f ps (fast)" $::env(ECO_MODE) \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb

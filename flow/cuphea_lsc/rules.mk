@@ -2,7 +2,8 @@ TOP_FILE_LIST ?= rtl/top/files.f
 TOP_BUILD ?= build/cuphea_lsc
 TOP_SOURCES = $(shell sed -e 's|//.*||' -e 's|^\s*#.*||' -e '/^\s*+/d' $(TOP_FILE_LIST) 2>/dev/null)
 TOP_CONSTRAINTS = $(wildcard constraints/cuphea_lsc/*.sdc)
-TOP_FLOW_SCRIPTS = $(addprefix flow/cuphea_lsc/,config.mk geometry.tcl floorplan.tcl pins.tcl pdn.tcl lane_buffers.tcl)
+TOP_FLOW_SCRIPTS = $(addprefix flow/cuphea_lsc/,config.mk geometry.tcl floorplan.tcl pins.tcl pdn.tcl lane_buffers.tcl post_global_place.tcl scan_stitch.tcl) \
+  $(addprefix flow/common/,scan_swap.tcl scan_links.tcl)
 
 # views of the hardened tile, written by the tile's flow
 TILE_VIEWS ?= build/lsc_tile/views
@@ -130,7 +131,7 @@ top_shift_repair = $(TOP_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/shi
 top-cts: $(TOP_CTS)
 
 $(TOP_CTS): $(TOP_PLACED) flow/cuphea_lsc/route.mk \
-  $(addprefix flow/cuphea_lsc/,clock_trunk.tcl clock_tree.tcl repair_after_tree.tcl shift_repair.tcl)
+  $(addprefix flow/cuphea_lsc/,clock_trunk.tcl clock_tree.tcl repair_after_tree.tcl shift_repair.tcl shift_exceptions.tcl)
 	$(TOP_LATE_FLOW) do-4_1_cts
 	$(call top_shift_repair,4_1_cts,4_cts,placement)
 	$(call top_report,4_cts,placement)
@@ -147,13 +148,19 @@ $(TOP_GLOBAL_ROUTE): $(TOP_CTS)
 
 top-route: $(TOP_ROUTED)
 
-# The repair on extracted wires goes between the router's database and the
-# fill.
-$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE) flow/cuphea_lsc/route_eco.tcl
+# $(call top_route_eco,FROM,TO,MODE): repair on extracted wires, from one
+# database of the routed stage to the next
+top_route_eco = $(TOP_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/route_eco.tcl) \
+  RUN_LOG_NAME_STEM=$(2)_eco ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) \
+  PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) | grep '^route eco'
+
+# The repairs on extracted wires, func and then shift, go between the
+# router's database and the fill.
+$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE) $(addprefix flow/cuphea_lsc/,route_eco.tcl shift_exceptions.tcl)
 	$(TOP_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_1_route.odb
-	$(TOP_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/route_eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_2_route_eco | grep '^route eco'
+	$(call top_route_eco,5_2_1_route,5_2_2_route,func)
+	$(call top_route_eco,5_2_2_route,5_2_route,shift)
 	$(TOP_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS, with the timing on extracted wires

@@ -18,19 +18,7 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Hold elsewhere was repaired under the flow's constraints, so these
-# exceptions of this session alone leave only the crossings for hold.
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]
-foreach clock {scan_clk scan_hclk tck} {
-  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
-}
-
-# In func the crossings keep a bound of one core period, which the hold
-# buffers must leave met.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
+source [file join [file dirname [info script]] shift_exceptions.tcl]
 
 puts [format "shift before: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 # Paths that the shift constraints hold constant look slack here, so the

@@ -1,0 +1,177 @@
+source [file join [file dirname [info script]] .. common scan_links.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set first_port $::env(SCAN_FIRST_PORT)
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_term
+set enable [[[$block findInst $enable_inst] findITerm $enable_term] getNet]
+if {$enable eq "NULL"} {
+  error "$::env(SCAN_ENABLE_PIN) has no net"
+}
+
+# scan cells and their clock branches
+# The first stage of a synchronizer is kept out of the ordering and goes
+# straight ahead of its second stage, so that it feeds nothing but that stage
+# and no chain ends on it.
+set cells {}
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![$inst isPlaced]} {
+    error "[$inst getName] is not placed"
+  }
+  set name [$inst getName]
+  if {[regsub {\.stage1(\$|\[)} $name {.stage2\1} partner]} {
+    if {[$block findInst $partner] eq "NULL"} {
+      error "$name has no second stage $partner"
+    }
+    dict set first_stages $partner $inst
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  lappend cells [list {*}[center $inst] [$clock getName] $inst]
+}
+set total [expr {[llength $cells] + [dict size $first_stages]}]
+
+# The column is tall and narrow, so the chains take equal slabs of the cells
+# from south to north. Inside its slab a chain visits each clock branch in
+# turn, and runs north through the western half of the branch and back south
+# through the eastern half, in bands of eight rows, so that it ends near where
+# it began.
+set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc snake {cells band upward} {
+  set keyed {}
+  foreach cell $cells {
+    lassign $cell x y
+    set row [expr {int($y / $band)}]
+    if {!$upward} {
+      set row [expr {-$row}]
+    }
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $cell]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc gate {block master name input enable} {
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm B] connect $enable
+  set output [odb::dbNet_create $block ${name}_output]
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set cells [lsort -integer -index 1 $cells]
+set file [open $::env(SCAN_CHAIN_FILE) w]
+puts $file "chain\tposition\tinstance\tclock\tkind"
+set lockups 0
+set floor [[$block getCoreArea] yMin]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_port + $chain}]
+  set first [expr {$chain * [llength $cells] / $chains}]
+  set last [expr {($chain + 1) * [llength $cells] / $chains - 1}]
+  set slab [lrange $cells $first $last]
+
+  set branches {}
+  foreach cell $slab {
+    dict lappend branches [lindex $cell 2] $cell
+  }
+  set order {}
+  dict for {clock members} $branches {
+    set sum 0
+    foreach cell $members {
+      incr sum [lindex $cell 1]
+    }
+    lappend order [list [expr {$sum / [llength $members]}] $clock]
+  }
+
+  set path {}
+  foreach entry [lsort -integer -index 0 $order] {
+    set members [lsort -integer -index 0 [dict get $branches [lindex $entry 1]]]
+    set middle [expr {[llength $members] / 2}]
+    lappend path {*}[snake [lrange $members 0 [expr {$middle - 1}]] $band 1]
+    lappend path {*}[snake [lrange $members $middle end] $band 0]
+  }
+
+  # scan input, buffered at its pin and gated by the qualified enable
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  set in_box [$in_port getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$port\]"]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$port]
+  [$buffer findITerm Y] connect $buffered
+  place_at $buffer [$in_box xMin] $floor
+  set in_gate [gate $block $gate_master scan_in_gate_$port $buffered $enable]
+  place_at $in_gate [$in_box xMin] $floor
+
+  # stitch, with a lockup latch at each change of branch and at the end
+  set previous_net [[$in_gate findITerm Y] getNet]
+  set previous_clock ""
+  set position 0
+  set length 0
+  foreach cell $path {
+    lassign $cell x y clock inst
+    set links [list $inst]
+    if {[dict exists $first_stages [$inst getName]]} {
+      set links [list [dict get $first_stages [$inst getName]] $inst]
+    }
+    foreach link $links {
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        set previous_net [add_lockup $block $lockup_master $port $lockups $previous_inst $previous_net]
+        puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup"
+        incr lockups
+      }
+      [$link findITerm SI] connect $previous_net
+      set qn [[$link findITerm QN] getNet]
+      if {$qn eq "NULL"} {
+        set qn [odb::dbNet_create $block "scan_link_[$link getName]"]
+        [$link findITerm QN] connect $qn
+      }
+      puts $file "$chain\t$position\t[$link getName]\t$clock\tcell"
+      incr position
+      set previous_net $qn
+      set previous_clock $clock
+      set previous_inst $link
+    }
+  }
+
+  set end_net [add_lockup $block $lockup_master $port $lockups $previous_inst $previous_net]
+  puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup"
+  incr lockups
+
+  # scan output, gated by the qualified enable and buffered at its pin
+  set out_port [$block findBTerm "scan_out\[$port\]"]
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL"} {
+    prune $old_net
+  }
+  set out_box [$out_port getBBox]
+  set out_gate [gate $block $gate_master scan_out_gate_$port $end_net $enable]
+  place_at $out_gate [$out_box xMin] $floor
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$port]
+  [$buffer findITerm A] connect [[$out_gate findITerm Y] getNet]
+  set out_net [odb::dbNet_create $block scan_out_buffered_$port]
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+  place_at $buffer [$out_box xMin] $floor
+  puts "scan chain $port: $position cells"
+}
+close $file
+
+puts "scan stitch: $total cells in $chains chains, $lockups lockup latches"
