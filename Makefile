@@ -169,3 +169,4 @@ tile-equivalence: $(TILE_NETLIST)
 -include flow/cuphea_lsc/rules.mk
 include ci.mk
 include scan.mk
+include netsim.mk

@@ -290,3 +290,112 @@ Capture cycles (``scan_en`` low between shifts) and test patterns are not
 simulated. The top's test will need the TAP sequence that sets
 ``scan_mode``, both shift clocks in phase (``--clock clk --clock hclk``) and
 the tile netlist as a cell.
+
+Block shift test
+----------------
+
+``make block-scan-shift`` shifts all 36 chains of the block at once. It
+simulates the top's final netlist with the tile's final netlist as the module
+``lsc_tile`` of all eight tiles, the kit's cell models and the project's table
+model, without delays. The test is ``scripts/scan_shift.py`` with its tile
+options, and it writes into ``build/netsim-scan``.
+
+Block chain ``4t+n`` is chain ``n`` of the tile's chain file inside
+``u_tile<t>``. Chains 32 to 35 are chains 0 to 3 of the top's chain file,
+whose instance names are those of the top. A tile chain passes an AND gate
+with the qualified scan enable at the top's ``scan_in`` and ``scan_out``,
+which adds no shift cycle.
+
+The inputs are make variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variable
+     - default
+   * - ``BLOCK_TOP_NETLIST``
+     - ``build/signoff/top-whole-2/layout/final.v`` once that run exists,
+       otherwise ``build/signoff/top-route/layout/final.v``
+   * - ``BLOCK_TILE_NETLIST``
+     - ``build/signoff/tile-full-2/layout/final.v``
+   * - ``BLOCK_TILE_CHAINS``
+     - ``scan_chains.tsv`` in the tile's flow results folder
+   * - ``BLOCK_TOP_CHAINS``
+     - ``build/cuphea_lsc/results/asap7/cuphea_lsc/base/scan_chains.tsv``
+
+The top's chain file is read only if it exists. Without it, scan ports 32 to
+35 have no chain, are reported as missing and fail the test. The netlist and
+the chain file must come from the same top, because a chained name that the
+netlist lacks, or that is not a scan flop there, ends the test as
+``could not run``.
+
+Before the shift, the testbench sets ``scan_mode`` through the TAP. It holds
+``tap_tms`` high for five TCK cycles, enters Run-Test/Idle, loads the
+instruction ``SCAN_CFG`` (0011) and loads the data register with 1 twice, at
+20 ns a TCK cycle. The second scan captures ``scan_mode``, which must read 1.
+TCK then stops, ``scan_en`` rises, and ``clk`` and ``hclk`` are clocked in
+phase at 5 ns. ``rst_n`` and ``hresetn`` are held high and every other input
+low.
+
+Every flop and latch of the kit starts from a random value of the seed (1 by
+default), not from an unknown one as in the tile's test. The TAP controller has no reset
+pin, and in four-state logic its state stays unknown however long ``tap_tms``
+is held high, so ``scan_mode`` could not be set from an unknown start.
+
+The chains are checked as in the tile's test. In addition:
+
+- Balance is judged by level. Each tile chain must lie within 10% of the mean
+  of the tile chains, and each top chain within 10% of the mean of the top
+  chains.
+- A scan port without a chain is listed as ``missing`` and fails the test.
+- Flops outside the chains are counted by level. At the top these are the
+  TAP's flops.
+
+The test writes a table of the block's chains into
+``build/netsim-scan/chains.rst``, in the form of the tile chains table above,
+with a row for each of the 36 scan ports. A port without a chain has
+``none`` in its flop column.
+
+``make block-scan-shift-bad`` runs the test on a copy of the top netlist that
+``scripts/scan_fault.py`` writes. In it, tile 2's scan inputs 0 and 1 exchange
+their nets (chains 8 and 9) and tile 5's scan output 3 drives an open net
+(chain 23). When the top's chain file exists, the copy also has the tile
+test's three faults in chains 32, 33 and 34. The target passes only if exactly
+these chains fail and, while the top has no chain file, 32 to 35 are missing.
+
+Results of the block test, 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 8 36
+
+   * - run
+     - top netlist
+     - time
+     - result
+   * - ``block-scan-shift``
+     - ``build/signoff/top-route``, no top chain file
+     - 18 s
+     - FAIL: the 32 tile chains pass with their file lengths and polarities,
+       chains 32 to 35 are missing
+   * - ``block-scan-shift``
+     - the top's flow netlist with its own chains, before its sign-off
+     - 13 s
+     - PASS, 36 chains. The top chains have 786, 780, 780 and 780 flops,
+       0.58% from their mean, and 70 flops stay outside.
+   * - ``block-scan-shift-bad``
+     - ``build/signoff/top-route``
+     - 16 s
+     - chains 8, 9 and 23 fail, 32 to 35 are missing
+   * - ``block-scan-shift-bad``
+     - the top's flow netlist with its own chains
+     - 14 s
+     - chains 8, 9, 23, 32, 33 and 34 fail, chain 35 passes
+
+The block test has the limits of the tile's test without delays. There is no
+timed run of the block, so the scan paths across the tile boundary and
+through the top's clock tree are judged only by sign-off's shift mode. From a
+random start, a flop that the shift never reaches shows a constant instead of
+an unknown value. Such a flop still fails the random section and the
+snapshots.

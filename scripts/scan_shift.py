@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shifts a pseudo-random pattern and then all-zeros and all-ones flushes through every scan chain of a netlist in the simulator, and checks each scan output and each scan flop against the chain file."""
+"""Shifts a pseudo-random pattern and then all-zeros and all-ones flushes through every scan chain of a netlist and of the tiles inside it in the simulator, and checks each scan output and each scan flop against the chain files."""
 
 import argparse
 import csv
@@ -138,16 +138,25 @@ def write_threshold_models(path, masters, models):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_testbench(args, template_path, path, ports, chains, cycles, snapshot_cycles, files):
+def hierarchical(prefix, name):
+    return f"{reference(prefix)}.{reference(name)}" if prefix else reference(name)
+
+
+def write_testbench(args, template_path, path, ports, chains, width, cycles, snapshot_cycles, files):
     if not os.path.isfile(template_path):
         raise CannotRun(f"no testbench template at {template_path}")
     holds = {}
     for item in args.hold:
         name, _, value = item.partition("=")
         holds[name] = value
-    count = len(chains)
-    needed = {args.scan_in: ("input", count), args.scan_out: ("output", count), args.enable: ("input", 1)}
+    needed = {args.scan_in: ("input", width), args.scan_out: ("output", width), args.enable: ("input", 1)}
     needed.update({clock: ("input", 1) for clock in args.clock})
+    tap_ports = {}
+    if args.tap:
+        tap_ports = {args.tap_clock: "tap_clock", args.tap_select: "tap_select", args.tap_in: "tap_in",
+                     args.tap_out: "tap_out"}
+        needed.update({args.tap_clock: ("input", 1), args.tap_select: ("input", 1), args.tap_in: ("input", 1),
+                       args.tap_out: ("output", 1)})
     for name, shape in needed.items():
         if ports.get(name) != shape:
             raise CannotRun(f"the design's port {name} is {ports.get(name)}, expected {shape}")
@@ -156,23 +165,27 @@ def write_testbench(args, template_path, path, ports, chains, cycles, snapshot_c
             raise CannotRun(f"the design has no input {name} to hold")
 
     connections = []
-    for name, (direction, width) in ports.items():
+    for name, (direction, port_width) in ports.items():
         if name in (args.scan_in, args.scan_out, args.enable) or name in args.clock:
             value = name
+        elif name in tap_ports:
+            value = tap_ports[name]
         elif direction != "input":
             value = ""
         elif name in holds:
-            value = f"{width}'d{holds[name]}"
+            value = f"{port_width}'d{holds[name]}"
         else:
-            value = f"{width}'d0"
+            value = f"{port_width}'d0"
         connections.append(f"    .{name}({value})")
 
     writes = []
-    for chain in sorted(chains):
-        for name in chains[chain]["cells"]:
-            writes.append(f"      $fwrite(state, \"%b\", dut.{reference(name)}.QN);")
+    for bit in sorted(chains):
+        entry = chains[bit]
+        for name in entry["cells"]:
+            writes.append(f"      $fwrite(state, \"%b\", dut.{hierarchical(entry['prefix'], name)}.QN);")
         writes.append("      $fwrite(state, \"\\n\");")
 
+    instruction, data = parse_tap(args.tap) if args.tap else ("0", "0")
     with open(template_path) as handle:
         template = Template(handle.read())
     annotation = ""
@@ -180,9 +193,14 @@ def write_testbench(args, template_path, path, ports, chains, cycles, snapshot_c
         annotation = f"  initial $sdf_annotate(\"{os.path.abspath(args.sdf)}\", dut);\n\n"
     text = template.substitute(
         annotation=annotation,
-        chains=count,
+        chains=width,
         cycles=cycles,
         period_ns=f"{args.period:g}",
+        tap_setup=1 if args.tap else 0,
+        ir_length=len(instruction),
+        ir_value=f"32'b{instruction}",
+        dr_length=len(data),
+        dr_value=f"32'b{data}",
         clocks="\n".join(f"  logic {clock} = 1'b0;" for clock in args.clock),
         enable=args.enable,
         scan_in=args.scan_in,
@@ -200,6 +218,13 @@ def write_testbench(args, template_path, path, ports, chains, cycles, snapshot_c
     )
     with open(path, "w") as handle:
         handle.write(text)
+
+
+def parse_tap(text):
+    instruction, _, data = text.partition(":")
+    if not re.fullmatch(r"[01]{1,32}", instruction) or not re.fullmatch(r"[01]{1,32}", data):
+        raise CannotRun(f"--tap {text} is not INSTRUCTION:DATA in binary")
+    return instruction, data
 
 
 def to_mask(bits, wanted):
@@ -235,21 +260,32 @@ def analyse_output(pattern, response, search_limit):
     return matches, mismatches
 
 
-def analyse(chains, pattern, response_lines, states, sections):
-    count = len(chains)
+def analyse(chains, width, pattern, response_lines, states, sections):
     random_cycles, zero_cycles, _ = sections
     longest = max(len(entry["cells"]) for entry in chains.values())
     most_lockups = max(len(entry["lockups"]) for entry in chains.values())
     search_limit = longest + most_lockups
     results = []
-    for chain in sorted(chains):
-        entry = chains[chain]
-        cells = len(entry["cells"])
-        inverted = cells % 2 == 1
-        column = count - 1 - chain
+    for bit in range(width):
+        column = width - 1 - bit
         stream_in = [line[column] for line in pattern]
         stream_out = [line[column] for line in response_lines]
         matches, mismatches = analyse_output(stream_in, stream_out, search_limit)
+        if len(matches) == 1:
+            measured = f"{matches[0][0]}"
+            measured_inversion = "inverted" if matches[0][1] else "true"
+        elif not matches:
+            measured, measured_inversion = "none", "-"
+        else:
+            measured, measured_inversion = "ambiguous", "-"
+        if bit not in chains:
+            results.append({"chain": bit, "missing": True, "measured": measured,
+                            "measured_inversion": measured_inversion, "passed": False})
+            continue
+
+        entry = chains[bit]
+        cells = len(entry["cells"])
+        inverted = cells % 2 == 1
         shifted, unknown = mismatches(cells, inverted)
         section_errors = [
             mismatches(cells, inverted, 0, random_cycles)[0],
@@ -259,25 +295,20 @@ def analyse(chains, pattern, response_lines, states, sections):
 
         wrong_flops = []
         for snapshot, cycle in enumerate(states["cycles"]):
-            line = states["lines"][snapshot][chain]
+            line = states["lines"][snapshot][states["order"].index(bit)]
             if len(line) != cells:
-                raise CannotRun(f"chain {chain} has {len(line)} flops in the state file, {cells} in the chain file")
-            for position, bit in enumerate(line):
+                raise CannotRun(f"chain {bit} has {len(line)} flops in the state file, {cells} in the chain file")
+            for position, value in enumerate(line):
                 driven = pattern[cycle - 1 - position][column]
                 expected = driven if position % 2 == 1 else ("1" if driven == "0" else "0")
-                if bit != expected and position not in wrong_flops:
+                if value != expected and position not in wrong_flops:
                     wrong_flops.append(position)
 
-        if len(matches) == 1:
-            measured = f"{matches[0][0]}"
-            measured_inversion = "inverted" if matches[0][1] else "true"
-        elif not matches:
-            measured, measured_inversion = "none", "-"
-        else:
-            measured, measured_inversion = "ambiguous", "-"
         passed = (shifted == 0 and unknown == 0 and matches == [(cells, inverted)] and not wrong_flops)
         results.append({
-            "chain": chain,
+            "chain": bit,
+            "missing": False,
+            "level": entry["level"],
             "cells": cells,
             "lockups": len(entry["lockups"]),
             "inversion": "inverted" if inverted else "true",
@@ -292,25 +323,28 @@ def analyse(chains, pattern, response_lines, states, sections):
     return results
 
 
-def read_states(path, count, cycles):
+def read_states(path, order, cycles):
     if not os.path.isfile(path):
         raise CannotRun(f"the simulation wrote no state file {path}")
     with open(path) as handle:
         lines = [line.strip().lower() for line in handle if line.strip()]
+    count = len(order)
     if len(lines) != count * len(cycles):
         raise CannotRun(f"{path} has {len(lines)} lines, expected {count * len(cycles)}")
-    return {"cycles": cycles, "lines": [lines[index * count:(index + 1) * count] for index in range(len(cycles))]}
+    return {"cycles": cycles, "order": order,
+            "lines": [lines[index * count:(index + 1) * count] for index in range(len(cycles))]}
 
 
-def write_table(path, chains, args):
+def write_table(path, chains, width, args):
     rows = [("chain", "input", "output", "flops", "lockup latches", "clock branches", "output")]
-    for chain in sorted(chains):
-        entry = chains[chain]
+    for bit in range(width):
+        entry = chains.get(bit)
+        ports = (str(bit + args.chain_offset), f"``{args.scan_in}[{bit}]``", f"``{args.scan_out}[{bit}]``")
+        if entry is None:
+            rows.append(ports + ("none", "-", "-", "-"))
+            continue
         cells = len(entry["cells"])
-        rows.append((
-            str(chain + args.chain_offset),
-            f"``{args.scan_in}[{chain}]``",
-            f"``{args.scan_out}[{chain}]``",
+        rows.append(ports + (
             f"{cells:,}",
             str(len(entry["lockups"])),
             str(len(set(entry["clocks"]))),
@@ -325,49 +359,106 @@ def write_table(path, chains, args):
 
 
 def balance(chains, tolerance):
-    lengths = [len(chains[chain]["cells"]) for chain in sorted(chains)]
-    mean = sum(lengths) / len(lengths)
-    worst = max(abs(length - mean) / mean for length in lengths)
-    return lengths, mean, worst, worst <= tolerance
+    levels = {}
+    for bit in sorted(chains):
+        levels.setdefault(chains[bit]["level"], []).append(len(chains[bit]["cells"]))
+    report = []
+    for level, lengths in levels.items():
+        mean = sum(lengths) / len(lengths)
+        worst = max(abs(length - mean) / mean for length in lengths)
+        report.append((level, lengths, mean, worst, worst <= tolerance))
+    return report
 
 
-def run(args):
-    chains = read_chains(args.chains)
-    ports, instances = read_netlist(args.netlist, args.design)
-    if args.sdf and not os.path.isfile(args.sdf):
-        raise CannotRun(f"no delay file at {args.sdf}")
-
-    # chain file against the netlist
+def check_chains(chains, instances, label):
+    """Every chained flop and lockup latch against the netlist of its level."""
     chained = set()
     for chain in sorted(chains):
         entry = chains[chain]
         for name in entry["cells"]:
             master = instances.get(name)
             if master is None:
-                raise CannotRun(f"chain {chain}: {name} is not in the netlist")
+                raise CannotRun(f"{label} chain {chain}: {name} is not in the netlist")
             if not master.startswith("SDFH"):
-                raise CannotRun(f"chain {chain}: {name} is a {master}, not a scan flop")
+                raise CannotRun(f"{label} chain {chain}: {name} is a {master}, not a scan flop")
             chained.add(name)
         for _, name in entry["lockups"]:
             master = instances.get(name)
             if master is None or not master.startswith("DLL"):
-                raise CannotRun(f"chain {chain}: lockup latch {name} is {master or 'not in the netlist'}")
-    flops = {name for name, master in instances.items() if re.match(r"^(SDF|DFF)", master)}
-    unchained = sorted(flops - chained)
+                raise CannotRun(f"{label} chain {chain}: lockup latch {name} is {master or 'not in the netlist'}")
     if len(chained) != sum(len(entry["cells"]) for entry in chains.values()):
-        raise CannotRun("the chain file lists a flop twice")
+        raise CannotRun(f"the {label} chain file lists a flop twice")
+    flops = {name for name, master in instances.items() if re.match(r"^(SDF|DFF)", master)}
+    return chained, sorted(flops - chained)
 
-    lengths, mean, worst, balanced = balance(chains, args.tolerance)
-    print(f"chain file: {len(chains)} chains, {len(chained):,} flops, "
-          f"{sum(len(entry['lockups']) for entry in chains.values())} lockup latches")
-    print(f"balance: lengths {', '.join(str(length) for length in lengths)}, mean {mean:.1f}, "
-          f"{100 * worst:.2f}% from the mean at most, allowed {100 * args.tolerance:.0f}%: "
-          f"{'pass' if balanced else 'FAIL'}")
-    print(f"flops outside the chains: {len(unchained)}"
-          + (f" (first {', '.join(unchained[:3])})" if unchained else ""))
+
+def gather_chains(args, instances, tile_instances):
+    """The chains of the design by scan port bit: the tiles' first, in the order of --tile, then its own."""
+    chains = {}
+    outside = []
+    bit = 0
+    if args.tile:
+        tile_chains = read_chains(args.tile_chains)
+        _, unchained = check_chains(tile_chains, tile_instances, args.tile_design)
+        for tile in args.tile:
+            if instances.get(tile) != args.tile_design:
+                raise CannotRun(f"{tile} is {instances.get(tile) or 'not in the netlist'}, expected {args.tile_design}")
+            for chain in sorted(tile_chains):
+                entry = tile_chains[chain]
+                chains[bit] = dict(entry, prefix=tile, level=args.tile_design)
+                bit += 1
+        outside.append((f"{args.tile_design}, each of {len(args.tile)}", len(unchained), unchained[:3]))
+    if args.chains:
+        own = read_chains(args.chains)
+        _, unchained = check_chains(own, instances, args.design)
+        first = bit if args.first_chain is None else args.first_chain
+        for chain in sorted(own):
+            if first + chain in chains:
+                raise CannotRun(f"chain {chain} of {args.chains} falls on scan port bit {first + chain}, "
+                                f"which a tile chain takes")
+            chains[first + chain] = dict(own[chain], prefix="", level=args.design)
+        outside.append((args.design, len(unchained), unchained[:3]))
+    elif args.tile:
+        flops = sorted(name for name, master in instances.items() if re.match(r"^(SDF|DFF)", master))
+        outside.append((args.design, len(flops), flops[:3]))
+    return chains, outside
+
+
+def run(args):
+    if not args.chains and not args.tile:
+        raise CannotRun("no chain file was given")
+    ports, instances = read_netlist(args.netlist, args.design)
+    tile_instances = {}
+    if args.tile:
+        if not args.tile_netlist or not args.tile_chains:
+            raise CannotRun("--tile needs --tile-netlist and --tile-chains")
+        _, tile_instances = read_netlist(args.tile_netlist, args.tile_design)
+    if args.sdf and not os.path.isfile(args.sdf):
+        raise CannotRun(f"no delay file at {args.sdf}")
+    chains, outside = gather_chains(args, instances, tile_instances)
+    if args.scan_in not in ports:
+        raise CannotRun(f"the design has no port {args.scan_in}")
+    width = ports[args.scan_in][1]
+    beyond = [bit for bit in chains if bit >= width]
+    if beyond:
+        raise CannotRun(f"chains {beyond} lie beyond {args.scan_in}[{width - 1}:0]")
+    missing = [bit for bit in range(width) if bit not in chains]
+
+    levels = balance(chains, args.tolerance)
+    balanced = all(level[4] for level in levels)
+    print(f"chain files: {len(chains)} chains, {sum(len(entry['cells']) for entry in chains.values()):,} flops, "
+          f"{sum(len(entry['lockups']) for entry in chains.values())} lockup latches"
+          + (f", none for scan port bits {', '.join(str(bit) for bit in missing)}" if missing else ""))
+    for level, lengths, mean, worst, passed in levels:
+        shown = ", ".join(str(length) for length in lengths) if len(lengths) <= 8 \
+            else f"{min(lengths)} to {max(lengths)} in {len(lengths)} chains"
+        print(f"balance of {level}: lengths {shown}, mean {mean:.1f}, {100 * worst:.2f}% from the mean at most, "
+              f"allowed {100 * args.tolerance:.0f}%: {'pass' if passed else 'FAIL'}")
+    for level, count, first in outside:
+        print(f"flops outside the chains in {level}: {count}" + (f" (first {', '.join(first)})" if first else ""))
 
     # stimulus
-    longest = max(lengths)
+    longest = max(len(entry["cells"]) for entry in chains.values())
     most_lockups = max(len(entry["lockups"]) for entry in chains.values())
     random_cycles = longest + most_lockups + args.margin
     flush_cycles = longest + args.margin
@@ -377,15 +468,14 @@ def run(args):
         raise CannotRun(f"a margin of {args.margin} leaves no room for {SNAPSHOTS} snapshots")
     snapshot_cycles = list(range(random_cycles - SNAPSHOTS + 1, random_cycles + 1))
     generator = random.Random(args.seed)
-    count = len(chains)
     pattern = []
     for cycle in range(cycles):
         if cycle < random_cycles:
-            pattern.append("".join(generator.choice("01") for _ in range(count)))
+            pattern.append("".join(generator.choice("01") for _ in range(width)))
         elif cycle < random_cycles + flush_cycles:
-            pattern.append("0" * count)
+            pattern.append("0" * width)
         else:
-            pattern.append("1" * count)
+            pattern.append("1" * width)
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -403,15 +493,27 @@ def run(args):
     # models, testbench and file list
     model_files, models = read_models(args.models)
     threshold_models = os.path.join(work, "threshold_models.v")
-    write_threshold_models(threshold_models, set(instances.values()), models)
+    masters = set(instances.values()) | set(tile_instances.values())
+    if args.tile:
+        masters.discard(args.tile_design)
+    macro_files = [os.path.abspath(path) for path in args.macro]
+    for path in macro_files:
+        if not os.path.isfile(path):
+            raise CannotRun(f"no macro model at {path}")
+        with open(path) as handle:
+            masters -= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.MULTILINE))
+    write_threshold_models(threshold_models, masters, models)
     testbench = os.path.join(work, "scan_shift_tb.sv")
-    write_testbench(args, args.template, testbench, ports, chains, cycles, snapshot_cycles, files)
+    write_testbench(args, args.template, testbench, ports, chains, width, cycles, snapshot_cycles, files)
+    netlists = [os.path.abspath(args.netlist)]
+    if args.tile:
+        netlists.insert(0, os.path.abspath(args.tile_netlist))
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        for path in model_files + [threshold_models, os.path.abspath(args.netlist), testbench]:
+        for path in model_files + [threshold_models] + macro_files + netlists + [testbench]:
             handle.write(path + "\n")
     if args.table:
-        write_table(args.table, chains, args)
+        write_table(args.table, chains, width, args)
 
     # simulation
     if not args.simulator:
@@ -430,36 +532,55 @@ def run(args):
         raise CannotRun(f"the simulator ran past {args.timeout} s (log {log})")
     seconds = time.monotonic() - start
     print(f"simulator: exit {status} after {seconds:.0f} s, log {log}")
+    with open(log, errors="replace") as handle:
+        log_lines = handle.readlines()
     if status != 0:
-        with open(log) as handle:
-            tail = handle.readlines()[-15:]
-        sys.stdout.write("".join("    " + line for line in tail))
+        sys.stdout.write("".join("    " + line for line in log_lines[-15:]))
         raise CannotRun(f"the simulator exited with {status}")
+
+    # the TAP's data register must read back what it was loaded with
+    if args.tap:
+        setup = [line.strip() for line in log_lines if line.startswith("scan setup:")]
+        found = re.fullmatch(r"scan setup: captured ([01xz]+), loaded ([01]+)", setup[0]) if setup else None
+        if not found:
+            raise CannotRun(f"the simulation reported no TAP setup (log {log})")
+        print(f"TAP setup: instruction {parse_tap(args.tap)[0]}, data register captured {found.group(1)} "
+              f"after loading {found.group(2)}")
+        if found.group(1) != found.group(2):
+            raise CannotRun("the TAP did not hold the test setup")
 
     if not os.path.isfile(files["response"]):
         raise CannotRun(f"the simulation wrote no {files['response']}")
     with open(files["response"]) as handle:
         response_lines = [line.strip().lower() for line in handle if line.strip()]
-    if len(response_lines) != cycles or any(len(line) != count for line in response_lines):
-        raise CannotRun(f"{files['response']} has {len(response_lines)} lines, expected {cycles} of {count} bits")
-    states = read_states(files["state"], count, snapshot_cycles)
+    if len(response_lines) != cycles or any(len(line) != width for line in response_lines):
+        raise CannotRun(f"{files['response']} has {len(response_lines)} lines, expected {cycles} of {width} bits")
+    states = read_states(files["state"], sorted(chains), snapshot_cycles)
 
-    results = analyse(chains, pattern, response_lines, states, sections)
+    results = analyse(chains, width, pattern, response_lines, states, sections)
     header = f"{'chain':>5} {'flops':>6} {'lockups':>7} {'output':>8} {'measured':>8} {'polarity':>8} " \
              f"{'random':>6} {'zeros':>5} {'ones':>5} {'x':>5} {'order':>5}  result"
     print(header)
     for result in results:
+        number = result["chain"] + args.chain_offset
+        if result["missing"]:
+            print(f"{number:>5} {'-':>6} {'-':>7} {'-':>8} {result['measured']:>8} "
+                  f"{result['measured_inversion']:>8} {'-':>6} {'-':>5} {'-':>5} {'-':>5} {'-':>5}  missing")
+            continue
         random_errors, zero_errors, one_errors = result["sections"]
-        print(f"{result['chain'] + args.chain_offset:>5} {result['cells']:>6} {result['lockups']:>7} "
+        print(f"{number:>5} {result['cells']:>6} {result['lockups']:>7} "
               f"{result['inversion']:>8} {result['measured']:>8} {result['measured_inversion']:>8} "
               f"{random_errors:>6} {zero_errors:>5} {one_errors:>5} {result['unknown']:>5} "
               f"{len(result['wrong_flops']):>5}  {'pass' if result['passed'] else 'FAIL'}")
     for result in results:
-        if result["wrong_flops"]:
+        if not result["missing"] and result["wrong_flops"]:
             shown = ", ".join(f"{position} {name}" for position, name
                               in zip(result["wrong_positions"][:4], result["wrong_flops"][:4]))
             print(f"chain {result['chain'] + args.chain_offset}: {len(result['wrong_flops'])} flops "
                   f"not holding their bit ({shown})")
+    if missing:
+        print(f"missing chains: {', '.join(str(bit + args.chain_offset) for bit in missing)} "
+              f"(no chain file names them)")
     failed = sum(1 for result in results if not result["passed"])
     return failed, balanced, len(results)
 
@@ -468,8 +589,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", required=True, help="module name of the netlist's top")
-    parser.add_argument("--chains", required=True, help="chain file of the stitch")
+    parser.add_argument("--chains", help="chain file of the design's own chains")
+    parser.add_argument("--first-chain", type=int,
+                        help="scan port bit of the design's own chain 0, by default the one after the tiles' chains")
+    parser.add_argument("--tile-netlist", help="netlist of the hardened tile")
+    parser.add_argument("--tile-design", default="lsc_tile", help="module name of the tile")
+    parser.add_argument("--tile-chains", help="chain file of the tile, with names inside the tile")
+    parser.add_argument("--tile", action="append", default=[],
+                        help="tile instance, in the order of the scan port bits that its chains take")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--macro", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--template", required=True, help="testbench template")
     parser.add_argument("--work", required=True, help="build folder of the run")
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIM", ""),
@@ -479,10 +608,15 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE for an input that is not 0")
+    parser.add_argument("--tap", help="INSTRUCTION:DATA in binary, loaded through the TAP before the shift")
+    parser.add_argument("--tap-clock", default="tck")
+    parser.add_argument("--tap-select", default="tap_tms")
+    parser.add_argument("--tap-in", default="tap_tdi")
+    parser.add_argument("--tap-out", default="tap_tdo")
     parser.add_argument("--period", type=float, default=5.0, help="shift period in ns")
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--tolerance", type=float, default=0.10, help="allowed spread of a chain from the mean")
+    parser.add_argument("--tolerance", type=float, default=0.10, help="allowed spread of a chain from its level's mean")
     parser.add_argument("--chain-offset", type=int, default=0, help="number of the level's first chain")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulator")
     parser.add_argument("--table", help="reStructuredText table of the chains to write")

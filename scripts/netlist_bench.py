@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Runs the block testbench on gate netlists with the kit's cell models and passes only on BENCH PASS."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.dont_write_bytecode = True
+from scan_shift import CannotRun, read_models, write_threshold_models
+
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
+
+
+def read_netlist(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no netlist at {path}")
+    modules = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            module = MODULE.match(line)
+            if module:
+                current = modules.setdefault(module.group(1), {})
+                continue
+            if current is None:
+                continue
+            if re.match(r"^\s*endmodule\b", line):
+                current = None
+                continue
+            instance = INSTANCE.match(line)
+            if instance and instance.group(1) not in KEYWORDS:
+                master = instance.group(1)
+                current[master] = current.get(master, 0) + 1
+    if not modules:
+        raise CannotRun(f"{path} defines no module")
+    return modules
+
+
+def defined_modules(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no source at {path}")
+    with open(path) as handle:
+        return {match.group(1) for match in (MODULE.match(line) for line in handle) if match}
+
+
+def run(args):
+    # netlists and what they instantiate
+    netlist_modules = {}
+    netlists = {}
+    masters = set()
+    for path in args.netlist:
+        for name, cells in read_netlist(path).items():
+            if name in netlist_modules:
+                raise CannotRun(f"module {name} is defined twice in the netlists")
+            netlist_modules[name] = path
+            netlists[name] = cells
+            masters |= set(cells)
+    for name in args.gates:
+        if name not in netlist_modules:
+            raise CannotRun(f"no netlist defines {name}")
+    source_modules = set()
+    for path in args.source:
+        source_modules |= defined_modules(path)
+    for name in args.gates:
+        if name in source_modules:
+            raise CannotRun(f"{name} is defined in a source file too, so the run would not be of its netlist")
+
+    model_files, models = read_models(args.models)
+    cells = {master for master in masters if re.search(r"_ASAP7_75t_[A-Z]+$", master)}
+    others = sorted(masters - cells - set(netlist_modules) - source_modules)
+    if others:
+        raise CannotRun(f"no model or netlist for {', '.join(others)}")
+    for name in args.gates:
+        contents = netlists[name]
+        own = sum(count for master, count in contents.items() if master in cells)
+        parts = ", ".join(f"{count} {master}" for master, count in sorted(contents.items()) if master not in cells)
+        print(f"{name}: {netlist_modules[name]}, {own:,} cells" + (f", {parts}" if parts else ""))
+
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    threshold_models = os.path.join(work, "threshold_models.v")
+    write_threshold_models(threshold_models, cells, models)
+    file_list = os.path.join(work, "files.f")
+    with open(file_list, "w") as handle:
+        for path in model_files + [threshold_models] + [os.path.abspath(path) for path in args.netlist]:
+            handle.write(path + "\n")
+        for path in args.source:
+            handle.write(os.path.abspath(path) + "\n")
+
+    if not args.simulator:
+        raise CannotRun("no simulator command was given")
+    results = []
+    runs = [(test, seed) for test in args.test for seed in (args.seed or [1])]
+    for test, seed in runs:
+        name = f"{test} seed {seed}"
+        log = os.path.join(work, f"{test}-{seed}.log")
+        plusargs = f"+test={test} +seed={seed}"
+        environment = dict(os.environ, NETSIM_FILES=file_list, NETSIM_TOP=args.top, NETSIM_PLUSARGS=plusargs,
+                           NETSIM_SEED=str(seed), NETSIM_WORK=work)
+        start = time.monotonic()
+        try:
+            with open(log, "w") as handle:
+                status = subprocess.run(args.simulator, shell=True, cwd=work, env=environment,
+                                        stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+        seconds = time.monotonic() - start
+        with open(log, errors="replace") as handle:
+            lines = handle.read().splitlines()
+        verdicts = [line for line in lines if re.match(r"^BENCH (PASS|FAIL)", line)]
+        failures = [line for line in lines if line.startswith("BENCH FAIL at")]
+        simulated = next((line.split(", ")[-1] for line in reversed(lines) if re.search(r"passes, .* us$", line)),
+                         "an unknown time")
+        for line in failures[:args.show]:
+            print(f"    {line}")
+        if status is None:
+            result = ("FAIL", f"could not run: the simulator ran past {args.timeout} s")
+        elif status == 0 and verdicts == ["BENCH PASS"]:
+            result = ("PASS", f"{seconds:.0f} s, {simulated} simulated")
+        elif any(verdict.startswith("BENCH FAIL") for verdict in verdicts):
+            result = ("FAIL", f"{verdicts[-1]}, exit {status}, {seconds:.0f} s")
+        elif verdicts:
+            result = ("FAIL", f"BENCH PASS, but the simulator exited with {status}")
+        else:
+            sys.stdout.write("".join(f"    {line}\n" for line in lines[-15:]))
+            result = ("FAIL", f"could not run: no bench verdict, simulator exit {status} after {seconds:.0f} s")
+        results.append((name,) + result + (log,))
+        print(f"run {name}: {result[0]} ({result[1]}), log {log}", flush=True)
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", action="append", required=True, help="gate netlist, one file a level")
+    parser.add_argument("--gates", action="append", required=True,
+                        help="module that must come from the netlists, not from a source")
+    parser.add_argument("--source", action="append", default=[],
+                        help="macro model, package or bench, in compile order")
+    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--top", default="lsc_tb")
+    parser.add_argument("--test", action="append", required=True, help="bench run (+test=)")
+    parser.add_argument("--seed", type=int, action="append", default=[],
+                        help="seed of the bench and of the random start state, once a run (1 if none)")
+    parser.add_argument("--work", required=True, help="build folder of the runs")
+    parser.add_argument("--simulator", default=os.environ.get("NETSIM_SIM", ""),
+                        help="shell command that compiles and runs $NETSIM_FILES with top $NETSIM_TOP "
+                             "and $NETSIM_PLUSARGS")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--show", type=int, default=5, help="bench failure lines to print for each run")
+    args = parser.parse_args()
+
+    try:
+        results = run(args)
+    except CannotRun as reason:
+        print(f"netlist bench: FAIL (could not run: {reason})")
+        sys.exit(1)
+    failed = [test for test, result, _, _ in results if result != "PASS"]
+    if failed:
+        print(f"netlist bench: FAIL ({len(failed)} of {len(results)} runs: {'; '.join(failed)})")
+        sys.exit(1)
+    print(f"netlist bench: PASS ({len(results)} runs: {'; '.join(test for test, _, _, _ in results)})")
+
+
+if __name__ == "__main__":
+    main()
