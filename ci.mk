@@ -1,6 +1,6 @@
 # continuous integration
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the equivalence checker refuses paths through the build link
 CI_BUILD := $(shell realpath -m build)

@@ -188,6 +188,7 @@ module lsc_tb;
   localparam int TILES = 8;
   localparam int ENTRIES = 128;
   localparam int READ_LATENCY = 4;
+  localparam int SWEEP_TRIALS = 13;
 
   // The specification bounds the reset lengths but not the depth of the reset
   // pipeline, so every port is given this many core cycles after rst_n falls
@@ -322,7 +323,7 @@ module lsc_tb;
   bit finished;
 
   // lane driver
-  typedef enum int {READY_ALWAYS, READY_ONE_IN_THREE, READY_RANDOM, READY_LOW, READY_PATTERN, READY_BUDGET, READY_AT} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_ONE_IN_THREE, READY_RANDOM, READY_LOW, READY_PATTERN, READY_BUDGET, READY_AT, READY_PAIR} ready_mode_t;
   pass_t offer_queue [TILES][$];
   bit offer_on [TILES];
   bit pass_taken [TILES];
@@ -515,6 +516,7 @@ module lsc_tb;
         READY_PATTERN: l1_req_ready[sm] = ready_pattern[sm][core_edges % 32];
         READY_BUDGET: l1_req_ready[sm] = ready_budget[sm] > 0;
         READY_AT: l1_req_ready[sm] = core_edges + 1 == ready_edge[sm];
+        READY_PAIR: l1_req_ready[sm] = core_edges + 1 == ready_edge[sm] || core_edges == ready_edge[sm];
         default: l1_req_ready[sm] = 1'b0;
       endcase
 
@@ -1493,6 +1495,33 @@ module lsc_tb;
     end
   endtask
 
+  // from the start of a CTRL write of 0 to lane_ready low on every tile
+  task automatic ctrl_clear_path(output real path_ns);
+    real started_ns;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int waited;
+
+    set_ctrl(8'hff);
+    wait_lane_ready(8'hff, 200);
+    @(posedge hclk);
+    #(fabric_ns / 4.0);
+    started_ns = $realtime;
+    ahb_access(1'b1, REG_CTRL, 32'h0, data, error, waits, aborted, 1'b1);
+    judge_access(1'b1, REG_CTRL, 32'h0, error, waits, aborted);
+    waited = 0;
+    while (lane_ready !== '0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lane_ready !== '0)
+      fail($sformatf("lane_ready is %b 200 cycles after CTRL was cleared", lane_ready));
+    path_ns = $realtime - started_ns;
+    cycles(1);
+  endtask
+
   task automatic bist_via_ahb(string what);
     int prior;
     logic [31:0] status;
@@ -1577,6 +1606,7 @@ module lsc_tb;
     check_status("stream");
     $display("FIGURE line_stream_cycles %0d", stream_cycles);
     counter_wrap();
+    counter_carry();
   endtask
 
   // clk and hclk come back to the same phase after this time
@@ -1676,22 +1706,10 @@ module lsc_tb;
                      sm, sm, data, 32'hffff));
   endtask
 
-  // both counters to 0000ffff, then each cleared in the cycle of a request
-  task automatic counter_wrap();
-    real start_ns [2];
-    longint offset [2];
+  // the ports take requests until both counts are 0000ffff
+  task automatic count_to_wrap(output bit reached);
     int waited;
-
-    stimulus::make_work_tags(128);
-    keep_offering(8'hff, 8);
-    cycles(100);
-    for (int sm = 0; sm < 2; sm++) begin
-      find_clear_cycle(sm, start_ns[sm], offset[sm]);
-      ready_mode[sm] = READY_ALWAYS;
-    end
-    if (offset[0] < 0 || offset[1] < 0)
-      return;
-
+    reached = 1'b0;
     for (int sm = 0; sm < 2; sm++) begin
       ready_budget[sm] = 32'hffff - count_expect[sm];
       ready_mode[sm] = READY_BUDGET;
@@ -1706,6 +1724,28 @@ module lsc_tb;
       end
     end
     cycles(10);
+    reached = 1'b1;
+  endtask
+
+  // both counters to 0000ffff, then each cleared in the cycle of a request
+  task automatic counter_wrap();
+    real start_ns [2];
+    longint offset [2];
+    bit reached;
+
+    stimulus::make_work_tags(128);
+    keep_offering(8'hff, 8);
+    cycles(100);
+    for (int sm = 0; sm < 2; sm++) begin
+      find_clear_cycle(sm, start_ns[sm], offset[sm]);
+      ready_mode[sm] = READY_ALWAYS;
+    end
+    if (offset[0] < 0 || offset[1] < 0)
+      return;
+
+    count_to_wrap(reached);
+    if (!reached)
+      return;
     check_counters("counters at 0000ffff");
 
     clear_at_wrap(0, start_ns[0], offset[0]);
@@ -1715,6 +1755,131 @@ module lsc_tb;
     drain(4000);
     check_counters("after the clears at the wrap");
     check_status("counter wrap");
+  endtask
+
+  // Core edges lie between whole picoseconds and are rounded to them, so a
+  // core edge next to an hclk edge may fall on either side of it one joint
+  // period later. A crossing is started only where no core edge comes within
+  // 20 ps of the next 16 rising edges of hclk.
+  task automatic clear_phase();
+    bit clear;
+    real gap;
+    do begin
+      @(posedge hclk);
+      clear = 1'b1;
+      for (int edge_count = 0; edge_count < 16; edge_count++) begin
+        gap = $realtime + edge_count * fabric_ns - core_phase_ns;
+        gap = gap - period_ns * $floor(gap / period_ns);
+        if (gap < 0.02 || period_ns - gap < 0.02)
+          clear = 1'b0;
+      end
+    end while (!clear);
+    #(fabric_ns / 4.0);
+  endtask
+
+  // A read with the port taking a request every cycle: the count read gives
+  // the last port cycle that the snapshot holds, as an offset in core cycles
+  // from the start of the read.
+  task automatic find_snapshot_cycle(int sm, output real start_ns, output longint offset);
+    longint start_edge;
+    longint counted_before;
+    longint last;
+    longint snapshot_edge;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+
+    ready_mode[sm] = READY_ALWAYS;
+    cycles(20);
+    taken_edges[sm].delete();
+    counted_before = count_expect[sm];
+    edges_recorded[sm] = 1'b1;
+    cycles(20);
+    clear_phase();
+    start_ns = $realtime;
+    start_edge = core_edges;
+    ahb_access(1'b0, count_register(sm), '0, data, error, waits, aborted, 1'b1);
+    judge_access(1'b0, count_register(sm), data, error, waits, aborted);
+    cycles(4);
+    edges_recorded[sm] = 1'b0;
+    offset = -1;
+    last = longint'(data) - counted_before - 1;
+    if (last < 1 || last > taken_edges[sm].size() - 2) begin
+      fail($sformatf("SM %0d: a read during traffic gave %0d, outside the %0d to %0d requests counted around it", sm, data,
+                     counted_before + 2, counted_before + taken_edges[sm].size() - 1));
+      return;
+    end
+    snapshot_edge = taken_edges[sm][last];
+    if (taken_edges[sm][last - 1] != snapshot_edge - 1 || taken_edges[sm][last + 1] != snapshot_edge + 1) begin
+      fail($sformatf("SM %0d: the port did not take a request in every cycle around the snapshot", sm));
+      return;
+    end
+    offset = snapshot_edge - start_edge;
+    note($sformatf("SM %0d: a read holds the requests taken up to %0d core cycles after it starts", sm, offset));
+  endtask
+
+  // The same read at the same phase, with the count at 0000ffff and two
+  // requests taken, the first in the last cycle that the snapshot holds. The
+  // snapshot then falls in the one cycle in which the carry into the upper
+  // half is still on its way, and must read 00010000.
+  task automatic read_at_wrap(int sm, real start_ns, longint offset);
+    real joint_ns;
+    longint repeats;
+    longint start_edge;
+    longint taken_before;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+
+    joint_ns = joint_period_ns();
+    repeats = longint'(($realtime - start_ns) / joint_ns) + 1;
+    #(start_ns + repeats * joint_ns - $realtime);
+    start_edge = core_edges;
+    taken_before = requests_taken[sm];
+    ready_edge[sm] = start_edge + offset;
+    ready_mode[sm] = READY_PAIR;
+    ahb_access(1'b0, count_register(sm), '0, data, error, waits, aborted, 1'b1);
+    judge_access(1'b0, count_register(sm), data, error, waits, aborted);
+    cycles(20);
+    ready_mode[sm] = READY_LOW;
+    if (requests_taken[sm] != taken_before + 2)
+      fail($sformatf("SM %0d: %0d requests taken around the read at the wrap, expected two", sm, requests_taken[sm] - taken_before));
+    if (data === 32'h0000_ffff || data === 32'h0001_0001)
+      fail($sformatf("SM %0d: REQ_COUNT%0d reads %08h, so the read did not repeat the snapshot cycle measured before", sm, sm, data));
+    else if (data !== 32'h0001_0000)
+      fail($sformatf("SM %0d: REQ_COUNT%0d reads %08h in the cycle after its request 00010000, expected 00010000", sm, sm, data));
+  endtask
+
+  // both counters through 0000ffff without a clear, each read in the cycle of the carry
+  task automatic counter_carry();
+    real start_ns [2];
+    longint offset [2];
+    bit reached;
+
+    keep_offering(8'hff, 8);
+    cycles(100);
+    for (int sm = 0; sm < 2; sm++) begin
+      find_snapshot_cycle(sm, start_ns[sm], offset[sm]);
+      ready_mode[sm] = READY_ALWAYS;
+    end
+    if (offset[0] < 0 || offset[1] < 0)
+      return;
+
+    count_to_wrap(reached);
+    if (!reached)
+      return;
+    check_counters("counters at 0000ffff again");
+
+    read_at_wrap(0, start_ns[0], offset[0]);
+    read_at_wrap(1, start_ns[1], offset[1]);
+    check_counters("counters at 00010000");
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    drain(4000);
+    check_counters("counters past 00010000");
+    check_status("counter carry");
   endtask
 
   // uncontended latency
@@ -2492,6 +2657,12 @@ module lsc_tb;
     real ahb_path_ns;
     real tap_path_ns;
     real started_ns;
+    real lane_path_ns;
+    bit sweep_ran [SWEEP_TRIALS];
+    string sweep_pattern;
+    bit error;
+    int waits;
+    bit aborted;
 
     stimulus::make_work_tags(32);
     start(8'h00);
@@ -2684,6 +2855,57 @@ module lsc_tb;
     status_expect[BIST_REFUSED] = data[BIST_REFUSED];
     check_status("BIST start right after CTRL was cleared");
     clear_status();
+
+    // TAP starts swept across the write that disables every tile, a fabric
+    // cycle apart: refused while the core still holds the old CTRL, run once
+    // it holds the new one
+    ctrl_clear_path(lane_path_ns);
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      real delay;
+      string what;
+      delay = tap_path_ns - lane_path_ns + fabric_ns * (trial - SWEEP_TRIALS / 2);
+      what = $sformatf("TAP start with CTRL cleared %0.1f ns after the scan", delay);
+      set_ctrl(8'hff);
+      prior = bist_windows;
+      fork
+        tap_bist(1'b1, captured);
+        begin
+          @(tap_bist_scan);
+          #(delay > 0.0 ? delay : 0.0);
+          @(posedge hclk);
+          #(fabric_ns / 4.0);
+          ahb_access(1'b1, REG_CTRL, 32'h0, data, error, waits, aborted, 1'b1);
+          judge_access(1'b1, REG_CTRL, 32'h0, error, waits, aborted);
+        end
+      join
+      wait_ns(100.0);
+      if (bist_open)
+        bist_poll_ahb(status);
+      tap_bist(1'b0, captured);
+      cycles(4);
+      sweep_ran[trial] = bist_windows != prior;
+      ahb_read(REG_STATUS, data);
+      if (sweep_ran[trial] == data[BIST_REFUSED] || bist_windows - prior > 1)
+        fail($sformatf("%0s: %0d runs, bist_refused %b", what, bist_windows - prior, data[BIST_REFUSED]));
+      if (sweep_ran[trial])
+        expect_bist_pass(status, what);
+      status_expect[BIST_REFUSED] = data[BIST_REFUSED];
+      check_status(what);
+      clear_status();
+    end
+
+    // runs first and refusals last, apart from the trials next to the change
+    sweep_pattern = "";
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      sweep_pattern = {sweep_pattern, sweep_ran[trial] ? "R" : "-"};
+      for (int later = trial + 2; later < SWEEP_TRIALS; later++)
+        if (!sweep_ran[trial] && sweep_ran[later])
+          fail($sformatf("TAP starts across a CTRL clear: trial %0d refused, but trial %0d ran", trial, later));
+    end
+    note($sformatf("TAP starts across a CTRL clear, R for a run: %0s", sweep_pattern));
+    if (!sweep_ran[0] || sweep_ran[SWEEP_TRIALS - 1])
+      fail($sformatf("TAP starts across a CTRL clear did not go from runs to refusals: %0s", sweep_pattern));
+    set_ctrl(8'h00);
 
     // Starts from AHB and the TAP close together: one run, never refused. The
     // AHB write is swept around the time at which both requests reach the
@@ -3063,7 +3285,8 @@ module lsc_tb;
              core_phase_ns, fabric_phase_ns, tck_phase_ns);
     bist_allowed = test_name inside {"resets", "reset_sweep", "bist", "refusal"};
     case (test_name)
-      "reset_sweep", "stream": watchdog_ns = 150000.0;
+      "reset_sweep": watchdog_ns = 150000.0;
+      "stream": watchdog_ns = 250000.0;
       "bist": watchdog_ns = 200000.0;
       "resets", "scan", "refusal": watchdog_ns = 40000.0;
       default: watchdog_ns = 20000.0;
