@@ -28,6 +28,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tile -macro -cells lsc_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
-# tables: the M5 straps reach down to their M4 supply stripes
+# tables
+# Each table draws 1.5 mW through its M4 stripes. With only the top grid's M5
+# straps, one pair to every 5.4 um, the drop at the tables reached 1.84%
+# (sign-off), so straps five times as dense run over them and join the M6
+# straps as well.
 define_pdn_grid -name table -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
