@@ -24,8 +24,10 @@ module lsc_tile_input #(
   logic [LANES*3-1:0]      pass_size;
   logic [LANES*8-1:0]      pass_wtag;
 
-  logic [LANES-1:0][41:0]  lane_key;
-  logic [LANES-1:0][41:0]  lane_key_next;
+  logic [LANES-1:0]        lane_inactive;
+  logic [LANES-1:0]        inactive_next;
+  logic [LANES-1:0][40:0]  lane_tag;
+  logic [LANES-1:0][40:0]  tag_next;
   logic [LANES-1:0][17:0]  payload_next;
 
   // skid register
@@ -41,29 +43,32 @@ module lsc_tile_input #(
   assign pass_size = use_skid ? skid_size : lane_size;
   assign pass_wtag = use_skid ? skid_wtag : lane_wtag;
 
-  // line tag keys
+  // line tags
+  // The inactive flag is registered beside the tag and applied after the
+  // register: in front of it, the size compare and its 42-bit select took
+  // about 400 ps of the lane inputs' budget at the tile pins.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [47:0] addr;
     logic [2:0]  size;
-    logic        inactive;
 
     assign addr = pass_addr[48*lane +: 48];
     assign size = pass_size[3*lane +: 3];
-    assign inactive = !pass_active[lane] || (size > 3'd4);
-    assign lane_key_next[lane] = inactive ? '1 : {1'b0, addr[47:7]};
+    assign inactive_next[lane] = !pass_active[lane] || (size > 3'd4);
+    assign tag_next[lane] = addr[47:7];
     assign payload_next[lane] = {addr[6:0], size, pass_wtag[8*lane +: 8]};
   end
 
   always_ff @(posedge input_clk) begin
-    lane_key <= lane_key_next;
+    lane_inactive <= inactive_next;
+    lane_tag <= tag_next;
     active <= pass_active;
     payload <= payload_next;
   end
 
-  // absent lanes sort last
+  // inactive and absent lanes sort last
   for (genvar position = 0; position < POSITIONS; position++) begin : g_key
     if (position < LANES) begin : g_present
-      assign key[position] = lane_key[position];
+      assign key[position] = lane_inactive[position] ? '1 : {1'b0, lane_tag[position]};
     end else begin : g_absent
       assign key[position] = '1;
     end
