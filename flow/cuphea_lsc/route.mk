@@ -16,6 +16,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair_after_tree.tcl
 # repair, after the tree and at global route
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 3
+# Sign-off's extraction read the routed top's hold 3.5 ps worse than the
+# flow's, so the repairs on the routed database aim higher.
+export ECO_HOLD_MARGIN = 5
 
 # reports of our own replace the flow's
 export SKIP_REPORT_METRICS = 1

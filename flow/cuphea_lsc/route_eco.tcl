@@ -71,7 +71,26 @@ foreach bterm [expr {$shift ? {} : [$block getBTerms]}] {
 }
 puts "route eco: $added output ports buffered"
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+
+# Repair can leave a hold miss on a lane input whose setup still has room
+# (RSZ-0064). Each such tile pin gets a buffer in front of it, beside the
+# cell that drives it, where its setup can pay for one.
+set mended 0
+if {!$shift} {
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![string match u_tile*/lane_* [get_full_name $pin]]} continue
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+    if {$setup < 20} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name lane_hold_eco -net_name lane_hold_eco
+    incr mended
+  }
+}
+puts "route eco: $mended lane inputs given a hold buffer by hand"
 
 # Only the new and resized cells move.
 foreach inst [$block getInsts] {

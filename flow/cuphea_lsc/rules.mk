@@ -154,13 +154,16 @@ top_route_eco = $(TOP_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abs
   RUN_LOG_NAME_STEM=$(2)_eco ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) \
   PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) | grep '^route eco'
 
-# The repairs on extracted wires, func and then shift, go between the
-# router's database and the fill.
-$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE) $(addprefix flow/cuphea_lsc/,route_eco.tcl shift_exceptions.tcl)
+# The repairs on extracted wires go between the router's database and the
+# fill. The lane inputs' hold and setup leave each other a few picoseconds,
+# and the buffers of one func round move when their nets are routed again,
+# so a second round finishes what the first left.
+$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE) $(addprefix flow/cuphea_lsc/,route.mk route_eco.tcl shift_exceptions.tcl)
 	$(TOP_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_1_route.odb
 	$(call top_route_eco,5_2_1_route,5_2_2_route,func)
-	$(call top_route_eco,5_2_2_route,5_2_route,shift)
+	$(call top_route_eco,5_2_2_route,5_2_3_route,func)
+	$(call top_route_eco,5_2_3_route,5_2_route,shift)
 	$(TOP_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS, with the timing on extracted wires

@@ -28,3 +28,10 @@ foreach clock {scan_clk scan_hclk tck} {
 set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
 set_false_path -setup -to [get_pins */SI]
+
+# Paths inside each scan clock keep their functional period, so that hold
+# buffers for shift never cost a func path its setup.
+set_max_delay 943 -from [all_registers -clock [get_clocks scan_clk] -clock_pins] \
+  -to [all_registers -clock [get_clocks scan_clk] -data_pins]
+set_max_delay 2000 -from [all_registers -clock [get_clocks scan_hclk] -clock_pins] \
+  -to [all_registers -clock [get_clocks scan_hclk] -data_pins]
