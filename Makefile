@@ -133,7 +133,8 @@ tile-routed-image: $(TILE_FINAL)/lsc_tile.def
 
 # whole sign-off of the tile; it takes half an hour and most of the memory
 tile-signoff: $(TILE_FINAL)/lsc_tile.def $(TILE_FINAL)/lsc_tile.gds
-	signoff run signoff/lsc_tile.toml --out build/signoff/lsc_tile -j 8
+	@mkdir -p build/signoff
+	@$(call signoff_pass,signoff/lsc_tile.toml,$(TILE_SIGNOFF))
 
 # A stage whose settings or scripts changed is run again from its start, for
 # example make tile-clean-route tile-route.
@@ -170,3 +171,5 @@ tile-equivalence: $(TILE_NETLIST)
 include ci.mk
 include scan.mk
 include netsim.mk
+include signoff.mk
+include flat.mk

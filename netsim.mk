@@ -1,9 +1,8 @@
 # block bench and scan shift on the final netlists
 
-# the top's sign-off run with its own chains, once it exists
-BLOCK_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/top-whole-2/layout/final.v) \
-  build/signoff/top-route/layout/final.v)
-BLOCK_TILE_NETLIST ?= build/signoff/tile-full-2/layout/final.v
+# the final netlists that each level's sign-off run wrote
+BLOCK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+BLOCK_TILE_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
 BLOCK_TILE_CHAINS ?= build/lsc_tile/flow/results/asap7/lsc_tile/base/scan_chains.tsv
 BLOCK_TOP_CHAINS ?= build/cuphea_lsc/results/asap7/cuphea_lsc/base/scan_chains.tsv
 BLOCK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
