@@ -1,9 +1,12 @@
 # The core clock enters at the southwest corner and runs up the west strip to
 # the middle of the column. From there a binary tree with equal branches at
-# each level reaches a leaf buffer under each tile's clock pin, and from each
-# pair of tiles a branch runs east through the channel to a tap in the strip
-# that clocks the strip's flops and tables beside that pair. The tree builder
-# is then given only the tap nets.
+# each level reaches each pair of tiles, whose node drives both tiles' clock
+# pins, and from each pair a branch runs east through the channel to a tap in
+# the strip that clocks the strip's flops and tables beside that pair. The
+# tree builder is then given only the tap nets.
+# A leaf buffer under each tile pin put the latest tile flop 7 ps over the
+# block's 600 ps insertion at flat timing, and the pair node drives the two
+# pins 16 ps sooner without it.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -85,10 +88,8 @@ foreach half_y $halves half {0 1} {
     set pair_net [add_buffer clock_pair$pair $tree_master $trunk_x $pair_y $half_net]
     foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
       set iterm [lindex $tile_pins $tile]
-      lassign [pin_center $iterm] pin_x pin_y
-      set leaf_net [add_buffer clock_tile$tile $tree_master $pin_x [expr {$pin_y - 1.08}] $pair_net]
       $iterm disconnect
-      $iterm connect $leaf_net
+      $iterm connect $pair_net
     }
     # The tap sits in the strip by the channel between the pair's tiles. A
     # buffer beside the pair node drives its wire, which would otherwise share

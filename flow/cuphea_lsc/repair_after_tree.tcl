@@ -142,13 +142,13 @@ dict for {tap pins} $taps {
   pad_to clock_strip$tap [get_pins clock_strip$tap/A] $pins $target
 }
 
-# Where the strip comes out later than that, the tile leaves are delayed
+# Where the strip comes out later than that, the tile pins are delayed
 # instead. The global routes add about 20 ps more to the trunk's long wires
-# than to the strip's trees, which this estimate leaves out, so the leaves
-# aim that much early.
+# than to the strip's trees, which this estimate leaves out, so the pins aim
+# that much early.
 set trunk_routing 20.0
 for {set tile 0} {$tile < 8} {incr tile} {
-  pad_to clock_tile$tile [get_pins clock_tile$tile/A] [get_pins u_tile$tile/clk] \
+  pad_to clock_tile$tile [get_pins u_tile$tile/clk] [get_pins u_tile$tile/clk] \
     [expr {$target - $tile_insertion - $trunk_routing}]
 }
 
