@@ -6,4 +6,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 file mkdir [file dirname $::env(IMAGE_FILE)]
-save_image -width 1600 $::env(IMAGE_FILE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE_FILE)

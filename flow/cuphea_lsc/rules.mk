@@ -181,3 +181,10 @@ $(TOP_FINAL)/cuphea_lsc.def $(TOP_FINAL)/cuphea_lsc.gds: $(TOP_RESULTS)/6_final.
 # the reports of one stage again, for example make top-report-4_cts
 top-report-%:
 	$(call top_report,$*,$(if $(filter 4_cts,$*),placement,$(if $(filter 5_1_grt,$*),global_routing,spef)))
+
+# picture of the routed top; the column is five times as tall as it is wide
+.PHONY: top-routed-image
+top-routed-image: $(TOP_FINAL)/cuphea_lsc.def
+	QT_QPA_PLATFORM=offscreen $(TOP_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/common/save_routed_image.tcl) \
+	  RUN_LOG_NAME_STEM=6_image OPENROAD_EXE=$(IMAGE_EXE) IMAGE_DEF=$(abspath $(TOP_FINAL))/cuphea_lsc.def \
+	  IMAGE_WIDTH=360 IMAGE_FILE=$(TOP_WORK)/images/routed.png
