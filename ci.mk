@@ -11,7 +11,7 @@ CI_STEPS = ci-function \
   tile-place tile-check-floorplan tile-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
-  ci-early-tile ci-top-synth ci-early-top fourstate
+  ci-early-tile ci-top-synth ci-early-top fourstate fourstate-bad
 
 .PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
@@ -112,6 +112,23 @@ ci-early-top: $(TOP_NETLIST)
 	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-early-top,--early $(TOP_NETLIST))
 
 # four-state simulation: no control output unknown after reset
-.PHONY: fourstate
+.PHONY: fourstate fourstate-bad
 fourstate:
 	FOURSTATE_SIM='$(FOURSTATE_SIM)' sh scripts/fourstate.sh
+
+# A copy of the RTL whose SM port valid bit ignores rst_n must fail.
+FOURSTATE_BAD = build/fourstate-bad
+fourstate-bad:
+	rm -rf $(FOURSTATE_BAD) && mkdir -p $(FOURSTATE_BAD)
+	cp -r rtl $(FOURSTATE_BAD)/
+	patch -s -p1 -d $(FOURSTATE_BAD) < tests/faults/port_valid_no_reset.patch
+	sed -e 's|^rtl/|$(FOURSTATE_BAD)/rtl/|' rtl/top/files.f > $(FOURSTATE_BAD)/files.f
+	@output=$$(FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_FILES=$(FOURSTATE_BAD)/files.f \
+	  FOURSTATE_LOG=$(FOURSTATE_BAD)/fourstate.log sh scripts/fourstate.sh); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^fourstate: FAIL, simulator exit' \
+	  && ! echo "$$output" | grep -q '^FOURSTATE PASS'; then \
+	  echo "the RTL with an unreset port valid bit is rejected, as it must be"; \
+	else \
+	  echo "the RTL with an unreset port valid bit was not rejected (exit $$status)"; exit 1; \
+	fi

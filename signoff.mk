@@ -10,7 +10,7 @@ SIGNOFF_STEPS = tile-final tile-views tile-signoff \
   top-final top-signoff \
   flat-timing block-scan-shift block-bist-netlist tile-scan-shift \
   flat-timing-bad block-scan-shift-bad block-bist-netlist-bad \
-  tile-check-floorplan top-check-floorplan vt-share-final fourstate
+  tile-check-floorplan top-check-floorplan vt-share-final fourstate fourstate-bad
 
 .PHONY: signoff top-signoff vt-share-final
 
@@ -48,4 +48,5 @@ top-signoff: $(TOP_FINAL)/cuphea_lsc.def $(TOP_FINAL)/cuphea_lsc.gds
 # SLVT share of the final netlists
 vt-share-final:
 	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 $(TILE_SIGNOFF)/layout/final.v
-	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 $(TOP_SIGNOFF)/layout/final.v
+	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  --macro lsc_tile --macro fakeregfile_128x64 $(TOP_SIGNOFF)/layout/final.v

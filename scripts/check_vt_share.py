@@ -180,12 +180,18 @@ def main():
     parser.add_argument("--platform", required=True, help="the asap7 platform folder of the flow")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PCT,
                         help="highest SLVT share in percent of the cells (default %(default)s)")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="a macro or hardened block of the level, counted apart (repeatable)")
     parser.add_argument("netlist", help="flat Verilog netlist, synthesized or written from the layout")
     args = parser.parse_args()
 
     flavour_of = read_cell_names(args.platform)
     module, masters = read_netlist(args.netlist)
 
+    macros = {master: masters.pop(master) for master in args.macro if master in masters}
+    missing = [master for master in args.macro if master not in macros]
+    if missing:
+        could_not_run(f"{module} has no instance of the named macro {', '.join(missing)}")
     unknown = sorted(master for master in masters if master not in flavour_of)
     if unknown:
         shown = ", ".join(unknown[:5]) + (f" and {len(unknown) - 5} more" if len(unknown) > 5 else "")
@@ -205,6 +211,8 @@ def main():
     print(f"netlist    {args.netlist}")
     print(f"module     {module}")
     print(f"cells      {total} ({physical} taps, fill and decaps left out)")
+    for master, count in sorted(macros.items()):
+        print(f"macro      {master}: {count}, counted apart")
     print()
     print(f"{'flavour':<10}{'cells':>8}{'share':>9}")
     for flavour in FLAVOURS.values():
