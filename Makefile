@@ -40,6 +40,9 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # last DESIGN_CONFIG and NUM_CORES on a make command line win.
 TILE_LATE_FLOW = $(TILE_FLOW) DESIGN_CONFIG=$(abspath flow/lsc_tile/route.mk)
 ROUTE_THREADS ?= 8
+# The detailed router's result depends on its thread count. The signed-off
+# tile was routed at 6 and the top at 8, so a rebuild uses the same.
+TILE_ROUTE_THREADS ?= 6
 TILE_REPORT = $(TILE_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl)
 
 TILE_CTS = $(TILE_RESULTS)/4_cts.odb
@@ -100,7 +103,7 @@ $(TILE_GLOBAL_ROUTE): $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
 
 $(TILE_ROUTED): $(TILE_GLOBAL_ROUTE)
-	$(TILE_LATE_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(TILE_LATE_FLOW) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_2_route
 	$(TILE_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF, netlist and GDS, with the timing on extracted wires
