@@ -53,7 +53,9 @@ each row, and the state column says whether it has run on the current design.
      - trunk to the middle of the column, then a balanced binary tree with
        equal branches; nominal budget 300, 210, 20 and 40 ps
      - flat timing script (insertion and skew with derates at every corner)
-     - not built
+     - passes: skew 84.3 ps at SS with 23.6 ps of common-path credit (run
+       ``flat-2``); the trunk reaches the tile pins at 312 to 321 ps, over
+       its 300 ps share
    * - R5
      - tiles flush with the west and south edges left no site for port
        buffers or the clock root
@@ -102,7 +104,9 @@ each row, and the state column says whether it has run on the current design.
      - medium
      - LVT clock buffers and gates; trunk 300 ps, tile 210 ps
      - flat timing script (insertion); Vt share script
-     - not built
+     - passes: insertion 592.6 ps at SS with derates (``flat-2``); SLVT 1.2%
+       of the tile's cells; the tile's tree is 222 ps at its latest flop,
+       over its 210 ps share
    * - R11
      - inactive lanes with stale addresses became segment heads and bogus
        requests

@@ -5,7 +5,7 @@ cuphea-lsc is tested by full scan through 36 chains. Chains ``4t`` to
 ``4t+3`` lie in tile ``t`` and chains 32 to 35 in the top (the specification,
 section Test). Every functional flop of the tile is a scan flop. The TAP's own
 flops stay outside the chains, because they hold the test setup during a
-shift. The top's chains are not stitched yet.
+shift. Every other flop of the top is a scan flop as well.
 
 Scan cells
 ----------
@@ -132,15 +132,15 @@ against the specification's 10%.
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 2,735
-     - 11
-     - 11
+     - 12
+     - 12
      - inverted
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 2,734
-     - 7
-     - 7
+     - 6
+     - 6
      - true
    * - 3
      - ``scan_in[3]``
@@ -149,6 +149,79 @@ against the specification's 10%.
      - 5
      - 5
      - inverted
+
+Top chains
+----------
+
+The top's 3,126 scan flops form chains 32 to 35. The same swap after the
+floorplan makes them ``SDFH`` cells, with ``SE`` on the qualified scan enable
+that the tiles' ``scan_en`` pins take, and the 70 flops of the TAP are left
+as they are. The chains are stitched after the first global placement by
+``flow/cuphea_lsc/scan_stitch.tcl``.
+
+The column is 796 um tall and 158 um wide, so the chains take equal slabs of
+the flops from south to north. Inside its slab a chain visits the fabric
+branch (``hclk``) and the core branch (``clk``) in turn, by their mean
+height, and runs north through the western half of each and back south
+through the eastern half, in bands of eight rows. The chain so ends near the
+height at which it began. A lockup latch is placed at each change of branch
+and at the end of each chain. Only chain 32 holds fabric flops.
+
+The first stage of every synchronizer is linked straight ahead of its second
+stage, so that it feeds nothing but that stage in shift too, and no chain
+ends on it.
+
+Each chain's ``scan_in`` port passes a buffer at its pin and an AND gate
+with the qualified scan enable, and its last lockup latch reaches
+``scan_out`` through an AND gate and a buffer at the pin. In func and bist
+the chains' ends are therefore constant.
+
+The order is written to ``scan_chains.tsv`` in the top's flow results folder
+(``build/cuphea_lsc/results/asap7/cuphea_lsc/base``), with the columns of the
+tile's file. Its chain numbers 0 to 3 are block chains 32 to 35.
+
+The table is the block shift test's (``chains.rst`` in ``build/netsim-scan``),
+for the top's final netlist of run ``top-route-42``. The spread of the
+lengths is 0.6% of their mean of 781.5, against the specification's 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+     - lockup latches
+     - clock branches
+     - output polarity
+   * - 32
+     - ``scan_in[32]``
+     - ``scan_out[32]``
+     - 786
+     - 2
+     - 2
+     - true
+   * - 33
+     - ``scan_in[33]``
+     - ``scan_out[33]``
+     - 780
+     - 1
+     - 1
+     - true
+   * - 34
+     - ``scan_in[34]``
+     - ``scan_out[34]``
+     - 780
+     - 1
+     - 1
+     - true
+   * - 35
+     - ``scan_in[35]``
+     - ``scan_out[35]``
+     - 780
+     - 1
+     - 1
+     - true
 
 Shift protocol
 --------------
@@ -287,9 +360,7 @@ there returns about half of each chain. The test therefore needs a four-state
 event simulator.
 
 Capture cycles (``scan_en`` low between shifts) and test patterns are not
-simulated. The top's test will need the TAP sequence that sets
-``scan_mode``, both shift clocks in phase (``--clock clk --clock hclk``) and
-the tile netlist as a cell.
+simulated.
 
 Block shift test
 ----------------

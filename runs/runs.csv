@@ -11,3 +11,16 @@ top-route-23,cuphea_lsc,af2a819,global route,-9.3,-350.5,-3.1,0 (12 edges over w
 top-route-24,cuphea_lsc,af2a819,detailed route and extraction,+11.5,0,-12.0,0,0,,top-first-pass.rst
 top-route-25,cuphea_lsc,af2a819,ECO repair after route; sign-off slack group +6.9 setup +0.04 hold,+1.2,0,+3.6,0,0,,top-first-pass.rst
 tile-signoff-2,lsc_tile,49089ca,whole sign-off: SIGNOFF PASS,+39.0,0,+9.2,0,0,6006 cells,tile-signoff-2.rst
+tile-route-2,lsc_tile,b14bbbb,synthesis to GDS and views (T1 takes tag and inactive flag),+30.8 (flow),0,+10.2 (flow),0,0,30272 cells,tile-signoff-3.rst
+tile-signoff-3,lsc_tile,b14bbbb,whole sign-off with --record: SIGNOFF PASS,+39.6,0,+9.8,0,0,5993 um2 cells,tile-signoff-3.rst
+top-whole-1,cuphea_lsc,18c87e4,whole sign-off of top-route-25 (FAIL: structure crossings ir record),+6.9,0,+0.04,0,0,17711 cells,top-signoff-1.rst
+top-route-34,cuphea_lsc,8052ea3,routed with chains 32 to 35 and the table grid (old tile),-0.2 (flow),-0.2,-6.1 (flow),0,0,,top-signoff-1.rst
+top-check-35,cuphea_lsc,213414b,sign-off slack and ir on top-route-35 (old tile),-6.4,,-0.2,0,,,top-signoff-1.rst
+top-route-40,cuphea_lsc,213414b,synthesis to GDS with the new tile,+51.3 (flow),0,+9.9 (flow),0,0,17459 cells,top-signoff-2.rst
+top-signoff-1b,cuphea_lsc,213414b,whole sign-off of top-route-40 beside the tile's run (FAIL: levels only),+47.0,0,+1.3,0,0,17443 cells,top-signoff-2.rst
+flat-1,cuphea_lsc,4be63d8,flat timing of top-signoff-1b and tile-signoff-3 (FAIL: insertion 606.9 ps),+38.6,0,+9.8,,,,top-signoff-2.rst
+top-route-42,cuphea_lsc,1661429,clock tree to GDS with the pair nodes driving the tile pins,+36.9 (flow),0,+10.0 (flow),0,0,,top-signoff-2.rst
+top-signoff-2,cuphea_lsc,1661429,whole sign-off with --record: SIGNOFF PASS,+31.4,0,+9.8,0,0,4831 um2 cells,top-signoff-2.rst
+flat-2,cuphea_lsc,1661429,flat timing of top-signoff-2 and tile-signoff-3: PASS (insertion 592.6 ps; skew 84.3 ps),+38.6,0,+9.6,,,,top-signoff-2.rst
+scan-2,cuphea_lsc,1661429,shift of all 36 chains on the final netlists: PASS,,,,,,,top-signoff-2.rst
+netsim-2,cuphea_lsc,1661429,bist table and workload runs on the final netlists: PASS (9 of 9),,,,,,,top-signoff-2.rst
