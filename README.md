@@ -34,7 +34,7 @@ have only a typical view, so every figure that rests on them is an estimate.
 | L1 port use, workload | at least 99% | 100% | `top-signoff-2` (bench `workload`) |
 | tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | `tile-signoff-3` |
 | top size | plan 16,000 cells, ceiling 32,000 | 17,443 cells synthesized; 259,580 cells in all levels | `top-signoff-2` |
-| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | `tile-place-1` |
+| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | `tile-route-2` (floorplan check) |
 | SLVT share | at most 28% of cells | tile 1.2%, top 4.7% (final netlists) | `tile-signoff-3`, `top-signoff-2` |
 | static IR drop | 0.6% tile, 1.8% top | tile 0.19%, top 1.47% on VDD, 1.55% on VSS (bumps on a 50 um checkerboard) | `tile-signoff-3`, `top-signoff-2` |
 | channels between tiles | at most 12 um | 6.21 um | `top-route-42` (floorplan check) |
@@ -42,7 +42,7 @@ have only a typical view, so every figure that rests on them is an estimate.
 | BIST on the final routed netlist | passes | bist, table and workload runs pass on all three seeds | `netsim-2` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (one exclusion with its reason) | `tile-signoff-3`, `top-signoff-2` |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 and 17; top 28 and 17 | `tile-signoff-3`, `top-signoff-2` |
-| DRC and LVS | clean | tile and top clean | `tile-signoff-3`, `top-signoff-2` |
+| DRC and LVS | clean | tile and top clean (DRC on the windows that sign-off drew: 36 of 120 and 256 of 1,280) | `tile-signoff-3`, `top-signoff-2` |
 
 ## State
 
