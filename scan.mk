@@ -21,8 +21,9 @@ tile-scan-shift:
 	  --work $(TILE_SCAN_BUILD) --table $(TILE_SCAN_BUILD)/chains.rst
 
 # A copy of the netlist with a swap in chain 0, an open scan input in chain 1
-# and two renamed flops in chain 2 must fail in exactly those chains, and a
-# missing chain file must stop the check.
+# and two renamed flops in chain 2 must fail in exactly those chains, a chain
+# file cut short in chain 0 must fail the balance, and a missing chain file
+# must stop the check.
 tile-scan-shift-bad:
 	rm -rf $(TILE_SCAN_BAD) && mkdir -p $(TILE_SCAN_BAD)
 	$(PYTHON) scripts/scan_fault.py --chains $(TILE_SCAN_CHAINS) --swap 0 --open 1 --rename 2 \
@@ -36,6 +37,15 @@ tile-scan-shift-bad:
 	  echo "the faulty netlist fails in chains 0, 1 and 2, as it must"; \
 	else \
 	  echo "the faulty netlist was not rejected as expected (exit $$status, failed chains: $$failed)"; exit 1; \
+	fi
+	awk -F '\t' '$$1 != "0" || $$2 < 2000' $(TILE_SCAN_CHAINS) > $(TILE_SCAN_BAD)/short.tsv
+	@output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SCAN_NETLIST) \
+	  --chains $(TILE_SCAN_BAD)/short.tsv --work $(TILE_SCAN_BAD)/short); \
+	status=$$?; echo "$$output" | grep -e '^balance' -e '^scan shift'; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^balance of .*: FAIL$$'; then \
+	  echo "a chain file whose chain 0 is 27% short fails the balance, as it must"; \
+	else \
+	  echo "a chain file whose chain 0 is 27% short passed the balance (exit $$status)"; exit 1; \
 	fi
 	@output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SCAN_NETLIST) \
 	  --chains $(TILE_SCAN_BAD)/missing.tsv --work $(TILE_SCAN_BAD)/missing); \

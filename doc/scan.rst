@@ -306,7 +306,8 @@ then loses a bit, and a failed timing check makes its flop unknown.
 writes a copy of the netlist into ``build/scan-tile-bad`` in which two flops of
 chain 0 exchange their scan inputs, the scan input of a flop in chain 1 is
 left open, and two flops of chain 2 exchange their names. The target passes
-only if exactly chains 0, 1 and 2 fail, and if a missing chain file ends the
+only if exactly chains 0, 1 and 2 fail, if a chain file whose chain 0 ends
+after 2,000 flops fails the balance, and if a missing chain file ends the
 test as ``could not run``.
 
 Results
