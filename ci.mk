@@ -11,9 +11,9 @@ CI_STEPS = ci-function \
   tile-place tile-check-floorplan tile-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
-  ci-early-tile ci-top-synth ci-early-top fourstate fourstate-bad
+  ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad
 
-.PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-early-top \
+.PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
 
 # Every step runs, whatever failed before it, and each leaves a log and a
@@ -107,6 +107,11 @@ ci-early-tile: $(TILE_PLACED)
 # the top's synthesis reads the tile's views, which a fresh clone lacks
 ci-top-synth: tile-views
 	$(MAKE) --no-print-directory top-synth
+
+# the scan shift through the routed tile's four chains, and its bad cases
+ci-tile-scan:
+	$(MAKE) --no-print-directory tile-final
+	$(MAKE) --no-print-directory tile-scan-shift tile-scan-shift-bad
 
 ci-early-top: $(TOP_NETLIST)
 	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-early-top,--early $(TOP_NETLIST))

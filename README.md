@@ -106,8 +106,10 @@ Known weaknesses:
 `make ci` runs the function checks of the top (`signoff run --only
 lock,design,bench,coverage,mutants`), the tile's flow through placement with
 its floorplan check, the equivalence of the placed tile with the RTL, the
-SLVT share, the tile's flow to its views and the top's synthesis, `signoff
-run --early` on both levels, and the four-state check. `.ci/run` calls it.
+SLVT share, the tile's flow to its views and the top's synthesis, the scan
+shift through the routed tile's chains, `signoff run --early` on both
+levels, and the four-state check; each check of the project's own runs with
+its bad case. `.ci/run` calls it.
 
 The project needs `signoff`, the sign-off command that judges every level,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator,
