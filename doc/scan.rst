@@ -180,6 +180,12 @@ The order is written to ``scan_chains.tsv`` in the top's flow results folder
 (``build/cuphea_lsc/results/asap7/cuphea_lsc/base``), with the columns of the
 tile's file. Its chain numbers 0 to 3 are block chains 32 to 35.
 
+The chain files of the signed-off layouts are kept for hand-off in
+``runs/scan/``: ``lsc_tile_scan_chains.tsv``, written by the tile's stitch in
+run ``tile-route-2``, and ``cuphea_lsc_scan_chains.tsv``, written by the top's
+stitch in the placement of run ``top-route-42``. They are generated files; the
+stitch scripts named above are their generators.
+
 The table is the block shift test's (``chains.rst`` in ``build/netsim-scan``),
 for the top's final netlist of run ``top-route-42``. The spread of the
 lengths is 0.6% of their mean of 781.5, against the specification's 10%.
