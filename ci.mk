@@ -8,7 +8,7 @@ CI_LOGS = $(CI_BUILD)/ci-logs
 CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
 
 CI_STEPS = ci-function \
-  tile-place tile-check-floorplan tile-check-floorplan-bad \
+  tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
   ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad
