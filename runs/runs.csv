@@ -24,3 +24,4 @@ top-signoff-2,cuphea_lsc,1661429,whole sign-off with --record: SIGNOFF PASS,+31.
 flat-2,cuphea_lsc,1661429,flat timing of top-signoff-2 and tile-signoff-3: PASS (insertion 592.6 ps; skew 84.3 ps),+38.6,0,+9.6,,,,top-signoff-2.rst
 scan-2,cuphea_lsc,1661429,shift of all 36 chains on the final netlists: PASS,,,,,,,top-signoff-2.rst
 netsim-2,cuphea_lsc,1661429,bist table and workload runs on the final netlists: PASS (9 of 9),,,,,,,top-signoff-2.rst
+release-1,both,305fabe,make signoff on a clean clone: 17 steps passed; both levels SIGNOFF PASS with the record check; layouts equal to the signed-off ones,+31.4,0,+9.8,0,0,,top-signoff-2.rst

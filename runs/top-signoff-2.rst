@@ -118,3 +118,24 @@ and BIST reporting table 3 alone for a stuck read bit.
 Neither simulation has delays. The tile's own shift test has a timed form
 (``tile-scan-shift-timed``), the block's has none, and the shift paths at the
 top are judged by sign-off's shift mode and flat timing alone.
+
+Rebuild from a clean checkout (run ``release-1``)
+-------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` on a fresh clone of commit 305fabe, with an
+empty home folder, rebuilt both levels from the RTL and ran every step in
+4,152 s: 17 steps, none failed. The tile's DEF and the top's synthesized
+netlist and DEF came out byte for byte equal to those signed off above (the
+GDS differ only in their time stamps). Both whole runs ended in SIGNOFF PASS
+with their record checks passing against ``runs/signoff.csv`` (tile 27
+checks, top 31), and flat timing gave the table above to the tenth of a
+picosecond.
+
+.. code-block:: text
+
+   signoff: tile-signoff pass in 1180 s
+   signoff: top-signoff pass in 2404 s
+   signoff: flat-timing pass in 70 s
+   signoff: block-scan-shift pass in 10 s
+   signoff: block-bist-netlist pass in 37 s
+   signoff: 17 steps, 0 failed, logs in build/signoff-logs

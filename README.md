@@ -62,7 +62,10 @@ routing and ECO repair on the routed database; the tile's views, one corner a
 session; a whole sign-off of each level; flat timing across the hierarchy;
 the scan shift of all 36 chains and the BIST, table and workload runs on the
 final netlists; the floorplan, channel, SLVT and four-state checks, each seen
-to fail on a bad input; `make signoff`; CI, which passes on a clean clone.
+to fail on a bad input; `make signoff`, which rebuilt both levels from a
+clean clone of commit 305fabe to the same layouts and passed all 17 of its
+steps (run `release-1`); CI, which passes on a clean clone of commit fc4cd53
+(15 steps, about 13 minutes).
 
 Open, each with a row in `signoff/pending`: the tile's clock insertion (222 ps
 at its latest flop) and the trunk (312 to 321 ps to the tile pins) exceed the
