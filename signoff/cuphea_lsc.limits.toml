@@ -90,3 +90,9 @@ max = 1024
 [[goal]]
 figure = "bench_l1_port_util_pct"          # workload run: lower of the two SM ports' busy share
 min = 99
+
+# outline at RTL freeze: eight tiles of the frozen outline in one column,
+# channels of at most 12 um, and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 127000

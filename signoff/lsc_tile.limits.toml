@@ -23,3 +23,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the frozen tile netlist at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10900
