@@ -104,7 +104,14 @@ SCAN_SIM_TIMED = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP --threads $(or 
 PNR_SCRIPT = $(PNR_EXE) -no_init -exit
 
 # four-state simulation of the RTL from unknown flops, for scripts/fourstate.sh
-FOURSTATE_SIM = $(SIM_EXE) sim --threads 4 -nospecify
+FOURSTATE_SIM = $(SIM_EXE) sim --threads $(or $(FOURSTATE_THREADS),4) -nospecify
+
+# Four-state simulation of the synthesized netlists, for
+# scripts/fourstate_netlist.py with FOURSTATE_FILES, FOURSTATE_TOP and
+# FOURSTATE_PLUSARGS set. It has no -initreg, so every flop of the kit starts
+# unknown.
+FOURSTATE_NETLIST_SIM = $(SIM_EXE) sim -f $$FOURSTATE_FILES --top $$FOURSTATE_TOP $$FOURSTATE_PLUSARGS \
+  -nospecify --threads $(or $(FOURSTATE_THREADS),2)
 
 # Gate simulation of the block testbench on the final netlists, for
 # scripts/netlist_bench.py with NETSIM_FILES, NETSIM_TOP, NETSIM_PLUSARGS and
