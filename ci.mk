@@ -11,7 +11,8 @@ CI_STEPS = ci-function \
   tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
-  ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad
+  ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad \
+  fourstate-netlist fourstate-netlist-bad
 
 .PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
@@ -136,4 +137,54 @@ fourstate-bad:
 	  echo "the RTL with an unreset port valid bit is rejected, as it must be"; \
 	else \
 	  echo "the RTL with an unreset port valid bit was not rejected (exit $$status)"; exit 1; \
+	fi
+
+# Four-state simulation of the synthesized tile and top, the top reading the
+# tile's netlist, from unknown flops. Each run loads another of the 16 values
+# into the TAP's state flops ahead of its reset, since gates cannot take the
+# controller out of X. FOURSTATE_TAP_STATES=x leaves them unknown, and then
+# the TAP's BIST request makes pt_rd_ready unknown.
+.PHONY: fourstate-netlist fourstate-netlist-bad
+FOURSTATE_TILE_NETLIST ?= $(TILE_NETLIST)
+FOURSTATE_TOP_NETLIST ?= $(TOP_NETLIST)
+FOURSTATE_TAP_STATES ?=
+FOURSTATE_NETLIST_BUILD = build/fourstate-netlist
+FOURSTATE_NETLIST = $(PYTHON) scripts/fourstate_netlist.py --simulator '$(FOURSTATE_NETLIST_SIM)' \
+  --models $(BLOCK_MODELS) --tile-netlist $(FOURSTATE_TILE_NETLIST) \
+  --source sim/fakeregfile_128x64.sv --source tb/lsc_fourstate_netlist_tb.sv \
+  $(addprefix --tap-state ,$(FOURSTATE_TAP_STATES))
+
+fourstate-netlist fourstate-netlist-bad: FOURSTATE_THREADS ?= 2
+
+fourstate-netlist: $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_TOP_NETLIST)
+	rm -rf $(FOURSTATE_NETLIST_BUILD)
+	$(FOURSTATE_NETLIST) --top-netlist $(FOURSTATE_TOP_NETLIST) --work $(FOURSTATE_NETLIST_BUILD)
+
+# A copy of the RTL whose AHB bus state ignores hresetn, with the top
+# synthesized from it, must fail with ahb_hreadyout unknown in every run. The
+# tile's netlist is the good one, since the fault lies in the top. The RTL
+# check runs on the same copy and is expected to pass it.
+FOURSTATE_NETLIST_BAD = build/fourstate-netlist-bad
+fourstate-netlist-bad: $(FOURSTATE_TILE_NETLIST) $(TOP_TILE_VIEWS)
+	rm -rf $(FOURSTATE_NETLIST_BAD) && mkdir -p $(FOURSTATE_NETLIST_BAD)
+	cp -r rtl $(FOURSTATE_NETLIST_BAD)/
+	patch -s -p1 -d $(FOURSTATE_NETLIST_BAD) < tests/faults/ahb_state_no_reset.patch
+	sed -e 's|^rtl/|$(FOURSTATE_NETLIST_BAD)/rtl/|' rtl/top/files.f > $(FOURSTATE_NETLIST_BAD)/files.f
+	$(MAKE) --no-print-directory TOP_BUILD=$(FOURSTATE_NETLIST_BAD) TOP_FILE_LIST=$(FOURSTATE_NETLIST_BAD)/files.f \
+	  THREADS=$(FOURSTATE_THREADS) $(FOURSTATE_NETLIST_BAD)/synth/cuphea_lsc.v
+	@output=$$(FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_FILES=$(FOURSTATE_NETLIST_BAD)/files.f \
+	  FOURSTATE_LOG=$(FOURSTATE_NETLIST_BAD)/rtl.log sh scripts/fourstate.sh); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "the RTL check passes the copy"; \
+	else echo "the RTL check rejects the copy (exit $$status)"; fi
+	@output=$$($(FOURSTATE_NETLIST) --top-netlist $(FOURSTATE_NETLIST_BAD)/synth/cuphea_lsc.v \
+	  --work $(FOURSTATE_NETLIST_BAD)/netlist); \
+	status=$$?; echo "$$output"; \
+	runs=$$(echo "$$output" | grep -c '^run tap '); \
+	ahb=$$(echo "$$output" | grep -c '^run tap [0-9x]*: FAIL ([0-9]* unknown: .*ahb_hreadyout\[0\]'); \
+	if [ $$status -eq 1 ] && [ $$runs -gt 0 ] && [ $$ahb -eq $$runs ] \
+	  && echo "$$output" | grep -q '^fourstate netlist: FAIL (unknown after reset in [0-9]* of [0-9]* runs)$$'; then \
+	  echo "the netlist with an unreset AHB state is rejected in all $$runs runs, as it must be"; \
+	else \
+	  echo "the netlist with an unreset AHB state was not rejected as expected (exit $$status, $$ahb of $$runs runs with ahb_hreadyout unknown)"; exit 1; \
 	fi
