@@ -547,9 +547,10 @@ Modes
 The qualified scan enable is ``scan_en`` AND ``scan_mode``. While it is high,
 ``lane_ready``, ``l1_req_valid``, ``pt_rd_ready`` and ``pt_rd_data_valid``
 are held low and no table is written, so a shift shows no transfer at a port
-and changes no memory. A shift leaves every scanned flop with shifted data, so ``rst_n`` must be
-applied after a shift before functional use. The tables are not scanned and
-keep their contents.
+and changes no memory. A shift leaves every scanned flop with shifted data,
+the AHB-Lite slave's registers on ``hclk`` among them, so both ``rst_n`` and
+``hresetn`` must be applied after a shift before functional use. The tables
+are not scanned and keep their contents.
 
 While the qualified scan enable is low, ``scan_out`` is 0 and
 ``scan_in`` reaches no chain. ``scan_en`` alone, with ``scan_mode`` 0, changes

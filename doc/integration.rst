@@ -1,0 +1,593 @@
+Integration
+===========
+
+The chip places 72 copies of cuphea-lsc, one for each pair of streaming
+multiprocessors. Each copy is a hard block of 157.788 by 795.690 um that
+contains eight copies of the tile ``lsc_tile`` in a column along its west
+edge, eight pending-request tables beside them and the top level's own logic
+in a strip east of the column. Its ports and registers are defined in the
+interface manual (Interface), and its structure, clocks and budgets in the
+specification (Specification). This manual gives what the chip needs from
+them.
+
+The figures come from the layouts of commit 1661429, signed off as runs
+``tile-signoff-3`` and ``top-signoff-2``. Every figure names the run that
+made it. The runs are listed in ``runs/runs.csv``. SS is the slow corner,
+TT the typical and FF the fast one (see Timing views).
+
+Outline
+-------
+
+The block's size follows from the tile's (Top-level layout, section
+Floorplan). The tile of run ``tile-route-2`` is 115.668 by 93.15 um, and the
+tiles stand on a pitch of 99.36 um, the tile height and a channel of at
+least 5.4 um rounded up to the macro grid of 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size (um)
+     - holds
+   * - west strip
+     - 4.32
+     - a buffer for every lane port, the clock trunk
+   * - south strip
+     - 4.32
+     - the clock entry, the buffers of the south ports
+   * - channel between tiles
+     - 6.21
+     - leaf clock buffers, reset and scan wiring
+   * - east strip
+     - 37.8
+     - the tables, the SM ports and the control
+   * - north margin
+     - 2.7
+     -
+   * - width
+     - 157.788
+     - 4.32 + 115.668 + 37.8
+   * - height
+     - 795.690
+     - 4.32 + 7 x 99.36 + 93.15 + 2.7
+
+The outline is that of the final DEF of run ``top-route-42``, 125,550 um2
+(run ``top-signoff-2``). The block was laid out,
+timed and analysed for drop in R0 only. Signals use M2 to M7, and the
+block's supply mesh covers its whole area on M8 and M9 (Top-level layout,
+section Power grid).
+
+Pins
+----
+
+Every signal pin lies on the west, east or south edge, and the north edge
+has none. The counts below were taken from the final DEF of run
+``top-route-42`` by the project's own script, which fails on a signal pin
+that touches no edge or two:
+
+.. code-block:: text
+
+   python3 scripts/pin_map.py build/cuphea_lsc/final/cuphea_lsc.def \
+     --split lane_=8 --split l1_=2 --split pt_=2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 3,856
+     - ``lane_*``, 482 for each tile
+   * - east
+     - M4
+     - 540
+     - ``l1_*`` (193) and ``pt_*`` (77) of each SM
+   * - south
+     - M5
+     - 168
+     - clocks, resets, scan, TAP and AHB-Lite
+   * - north
+     -
+     - 0
+     -
+
+M4 pins are 0.096 by 0.024 um and M5 pins 0.024 by 0.096 um, centred on the
+0.048 um track grid. Positions run along each edge from its south or west
+end, in um from the block's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - edge
+     - ports
+     - pins
+     - along the edge (um)
+   * - west
+     - ``lane_*`` of tile ``t``, level with the tile's own lane pins
+     - 482
+     - 6.4 to 95.4, plus 99.36 ``t``
+   * - east
+     - ``l1_*`` of SM 0
+     - 193
+     - 105.7 to 240.3
+   * - east
+     - ``pt_*`` of SM 0
+     - 77
+     - 240.9 to 294.2
+   * - east
+     - ``l1_*`` of SM 1
+     - 193
+     - 503.1 to 637.7
+   * - east
+     - ``pt_*`` of SM 1
+     - 77
+     - 638.4 to 691.6
+   * - south
+     - ``clk``
+     - 1
+     - 2.2
+   * - south
+     - ``rst_n``, ``scan_en``
+     - 2
+     - 6.0, 7.0
+   * - south
+     - ``scan_in[n]`` and ``scan_out[n]`` in pairs, chain by chain
+     - 72
+     - 8.0 to 80.0
+   * - south
+     - ``tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
+     - 5
+     - 88.0 to 104.0, 4 um apart
+   * - south
+     - ``hclk``, ``hresetn``
+     - 2
+     - 108.0, 112.0
+   * - south
+     - ``ahb_*``, in name order
+     - 86
+     - 122.0 to 155.8
+
+The lane ports of tile ``t`` hold its bits of every ``lane_*`` vector
+(Interface, section Block ports), so an SM's lanes for one tile enter within
+that tile's height. The east ports of SM 0 lie beside tiles 1 and 2 and
+those of SM 1 beside tiles 5 and 6, the L1 request ports first.
+
+The supply pins of the DEF are the M9 straps of the mesh, 19 for VDD and 20
+for VSS, 1.6 um wide and the full height of the block, with the ends of the
+M1, M2, M6 and M8 supply wires at the edges. The drop analysis feeds the
+block at its bumps alone (see Power).
+
+Clocks
+------
+
+The core clock enters at ``clk``, 2.2 um from the southwest corner on M5. A
+trunk runs up the west strip to the middle of the column, and a balanced
+binary tree runs from there to the eight tile clock pins and the strip
+(Specification, section Clock tree). ``tck`` and ``hclk`` enter 88 and 108
+um from the same corner and have trees of their own.
+
+Insertion counts from the ``clk`` pin to every register of both levels, with
+5% derates, and skew is taken across every register of the eight tiles after
+common path pessimism removal. The figures are those of flat timing in run
+``flat-2``, which times the final netlists and parasitics of both levels
+together. They are the same in func, bist and shift.
+
+.. list-table:: Core clock, run ``flat-2``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - latest register
+     - 592.6 ps, top's ``pass_enable[4]``
+     - 391.0 ps, ``u_tile2``
+     - 600 ps
+   * - earliest register
+     - 480.9 ps, ``u_tile7``
+     - 313.0 ps, ``u_tile7``
+     -
+   * - skew across the tiles
+     - 84.3 ps
+     - 63.0 ps
+     - 100 ps
+   * - common path credit in the skew
+     - 23.6 ps
+     - 15.0 ps
+     -
+   * - mean of the port registers
+     - 545.7 ps
+     - 350.8 ps
+     -
+
+Flat timing was not run at TT.
+
+Balance with the SM
+~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's port
+registers (Specification, section Port budgets). The chip's tree must
+therefore reach the SM's registers at the other end of the lane, L1 and
+pending-table paths later than the block's ``clk`` pin by exactly that
+arrival, at every corner that the chip signs off. Whatever the two arrivals
+differ by is taken from one side's budget. The same holds for the AHB-Lite
+master against ``hclk`` and for the TAP's driver against ``tck``.
+
+.. list-table:: Mean clock arrival at the port registers, run ``top-signoff-2``
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - clock
+     - ports
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``lane_*``, ``l1_*``, ``pt_*``
+     - 545.7 ps
+     - 420.7 ps
+     - 350.8 ps
+   * - ``hclk``
+     - ``ahb_*``
+     - 599.9 ps
+     - 432.3 ps
+     - 333.7 ps
+   * - ``tck``
+     - ``tap_*``
+     - 180.3 ps
+     - 134.2 ps
+     - 108.7 ps
+
+Inside the block, the 928 port registers of the core clock lie within 8.4 ps
+of their mean at SS (run ``top-signoff-2``). The block is timed with every
+input, clocks included, driven by ``BUFx4_ASAP7_75t_R`` and every output
+driving 4 fF.
+
+Clock relations
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - clocks
+     - modes
+     - relation
+   * - ``clk``, ``hclk``, ``tck``
+     - func, bist
+     - asynchronous. Every crossing ends in a two-flop synchronizer or is
+       held data qualified by one.
+   * - ``clk`` and ``hclk`` as the scan clocks
+     - shift
+     - one source, in phase, at 5 ns. They are timed together.
+   * - ``tck`` and the scan clocks
+     - shift
+     - asynchronous
+
+In func and bist the chip can drive ``clk`` and ``hclk`` from unrelated
+sources. In shift one source must drive both pins in phase, because the scan
+clocks are timed with no offset between the pins (Top-level constraints).
+The offset that the chip can put between them in shift was not analysed.
+
+Resets
+------
+
+All resets act synchronously, so each needs its clock running while it is
+asserted. The minimum lengths are the specification's (Specification, section
+Resets), and what each reset clears is in the interface manual (Interface,
+section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - reset
+     - clock
+     - minimum length
+     - at the pin
+   * - ``rst_n``
+     - ``clk``
+     - 16 core cycles
+     - asynchronous, synchronized by two flops
+   * - ``hresetn``
+     - ``hclk``
+     - 8 fabric cycles
+     - synchronous to ``hclk``, as AHB-Lite defines it
+   * - TAP
+     - ``tck``
+     - 5 rising edges with ``tap_tms`` high and the falling edge after them
+     - no reset pin
+
+The resets need no order, and each domain can be reset alone. At power-up
+``rst_n`` and ``hresetn`` are applied with their clocks running, and TCK may
+stay idle, because functional operation never depends on the TAP. The tiles
+take no pass until software writes ``CTRL.tile_enable`` (Interface, section
+Configuration).
+
+After a scan shift both ``rst_n`` and ``hresetn`` must be applied before
+functional use. Chain 32 holds the fabric domain's flops (Scan, section Top
+chains), 76 in the chain file of run ``top-route-42`` with the AHB-Lite
+slave's state and ``CTRL`` among them, so a shift leaves them with shifted
+data just as it does the core's.
+
+Power
+-----
+
+Bumps stand on a 50 um grid over the whole block, VDD and VSS alternating in
+both directions (Specification, section Power grid). Each bump has a 16 um
+pad over the M9 straps of its net, which feed the mesh down to the tiles'
+M6 supply pins and the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - first bump
+     - VDD, at (25, 25) um from the block's southwest corner
+   * - columns
+     - x = 25, 75 and 125 um
+   * - rows
+     - y = 25 to 775 um, 16 rows
+   * - bumps
+     - 48, of which 24 VDD and 24 VSS
+   * - feed points in the drop analysis
+     - 144 for each net, three on each of the two M9 straps under a pad
+
+The drop figures hold for bumps at exactly these points. A copy placed so
+that the chip's bumps fall elsewhere on it, or with VSS at (25, 25) um, needs
+the drop analysis again.
+
+Static drop is linear in current, so the block's budget of 3% at 1.25 times
+the workload power is 2.4% at that power, shared as 0.6% inside a tile and
+1.8% at the top. The analysis runs at the workload power, at TT (0.7 V),
+from ideal supplies at the feed points. The package, the bumps and the chip's
+distribution above them are outside these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 38 14 26
+
+   * - level
+     - net
+     - static drop, worst point
+     - limit
+     - run
+   * - tile
+     - VDD
+     - 0.18%, 1.26 mV
+     - 0.6%
+     - ``tile-signoff-3``
+   * - tile
+     - VSS
+     - 0.19%, 1.35 mV
+     - 0.6%
+     - ``tile-signoff-3``
+   * - top
+     - VDD
+     - 1.47%, 10.3 mV at table 5
+     - 1.8%
+     - ``top-signoff-2``
+   * - top
+     - VSS
+     - 1.55%, 10.9 mV at table 6
+     - 1.8%
+     - ``top-signoff-2``
+
+The worst drops of the two levels add up to 1.74% of the 2.4%.
+
+Workload power
+~~~~~~~~~~~~~~
+
+The block draws 105.9 mW on the workload (run ``top-signoff-2``). Sign-off
+simulates the testbench's ``workload`` run on the final netlist and takes the
+activity of every pin from it. In that run all eight tiles are offered passes
+continuously, and both L1 ports carry a request in every cycle of the
+3,000-cycle measurement window. Power is computed in func at TT with the
+extracted parasitics, ``clk`` at 943 ps, ``hclk`` at 2 ns and ``tck`` at
+20 ns, and is averaged over the whole run of 3,612 ns, reset and drain
+included. The simulation has no cell delays, so glitch power is left out.
+
+.. list-table:: Workload power, run ``top-signoff-2``
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part
+     - power
+     - source
+   * - top's own cells and clock tree
+     - 11.3 mW
+     - final netlist and parasitics
+   * - eight tiles
+     - 35.8 mW
+     - 4.47 mW each, the tile's own run (``tile-signoff-3``)
+   * - eight tables, Liberty
+     - 46.8 mW
+     - 5.85 mW each, from the kit's typical view
+   * - eight tables, added
+     - 12.0 mW
+     - 1.5 mW each, which the sign-off configuration adds to every table
+   * - total
+     - 105.9 mW
+     -
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - corner
+     - supply, temperature
+     - used for
+   * - SS
+     - 0.63 V, 100 C
+     - setup, insertion and skew, the port budgets
+   * - TT
+     - 0.70 V, 25 C
+     - power, drop and clock slew, and slack in sign-off
+   * - FF
+     - 0.77 V, 0 C
+     - hold, insertion and skew
+
+Sign-off timed every mode at all three corners. One set of extraction rules
+serves every corner, so the parasitics of the three corners are one and the
+same extraction.
+
+``make handoff`` writes the views of each level into ``build/handoff/``,
+``cuphea_lsc/`` for the block and ``lsc_tile/`` for the tile, from the final
+databases. The block's views are listed below, and the tile's have the same
+forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``cuphea_lsc.gds``
+     - the final GDS. The tables are empty cells, see below.
+   * - abstract
+     - ``cuphea_lsc.lef``
+     - outline, pins on their edges, obstructions over the routing layers,
+       supply pins on M8 and M9 at the bump sites
+   * - netlist
+     - ``cuphea_lsc.v``, ``cuphea_lsc_pg.v``
+     - the final netlist, without and with supply pins
+   * - timing model
+     - ``cuphea_lsc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - extracted from the routed block and its parasitics under the func
+       constraints, one corner a session
+   * - parasitics
+     - ``cuphea_lsc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the final layout's extraction
+   * - constraints
+     - ``cuphea_lsc_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - each mode's clocks, case analysis, budgets and exceptions, written
+       out so that they need no project script
+   * - test
+     - ``cuphea_lsc_scan.csv``, ``cuphea_lsc_bist.txt``
+     - the chains, and the BIST access through AHB-Lite and the TAP
+
+The timing model holds the func mode only. For shift and bist the chip
+times the block from its netlist, parasitics and constraints, as flat timing
+does.
+
+Estimates
+~~~~~~~~~
+
+The kit ships only a typical Liberty view and no layout of the table
+(``fakeregfile_128x64``). These figures therefore rest on it and are
+estimates:
+
+- The timing of every path into or out of a table, at every corner, in
+  sign-off, in flat timing and in the timing model. The table takes a 10%
+  derate instead of 5%. No port path passes through a table, because the
+  pending-table reads are registered on entry and their data leaves from a
+  register near the east edge.
+- The workload power, of which the tables are 58.8 mW.
+- The static drop at the top, whose worst points lie at tables 5 and 6.
+- The layout of the tables. The GDS holds them as empty cells, so DRC and
+  LVS saw nothing inside them. The chip must take the memory's own layout
+  and views in their place.
+
+Test
+----
+
+The block is tested by full scan through 36 chains and by a march test of
+its eight tables. The tester reaches both through the TAP and the scan
+ports, and software starts the march test through AHB-Lite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - use
+     - entry
+     - defined in
+   * - scan shift, from the tester
+     - ``SCAN_CFG`` (0011) set through the TAP, ``scan_en`` high, ``clk``
+       and ``hclk`` in phase at up to 200 MHz
+     - Interface, section Modes. Scan, sections Shift protocol and Top
+       chains.
+   * - BIST, from software
+     - ``BIST_CTRL`` bit 0 written as 1 while the block is idle, result in
+       ``BIST_STATUS``
+     - Interface, sections BIST and AHB-Lite registers
+   * - BIST, from the tester
+     - TAP instruction ``BIST`` (0010), 12-bit data register, a start
+       request that rises
+     - Interface, sections BIST and Test access port
+
+.. list-table:: Chains on the final netlists, run ``scan-2``
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - chains
+     - place
+     - flops
+     - scan ports
+   * - ``4t`` to ``4t+3``
+     - tile ``t``
+     - 2,734, 2,735, 2,734, 2,735
+     - 8.0 to 71.9 um, south
+   * - 32 to 35
+     - top
+     - 786, 780, 780, 780
+     - 72.9 to 80.0 um, south
+
+The longest chain sets a load at 2,735 shift cycles, 13.7 us at 5 ns. The
+chain files for pattern generation are kept in ``runs/scan/``, and the hand-off
+writes them out for each level. The scan ports are timed at 1 ns each way in
+shift, a budget of the project's own (Top-level constraints, section Port
+budgets). A BIST run takes about 1,300 core cycles. It starts only while
+the block is idle (Interface, section BIST), which needs every
+``CTRL.tile_enable`` bit at 0 and every request ID read back.
+
+Not run and open
+----------------
+
+- Flat timing ran at SS and FF only. At TT the block was timed by sign-off
+  alone, with the tiles as their Liberty views.
+- The insertion at SS has 7.4 ps of margin to its 600 ps limit, and the
+  top's own registers set it (run ``flat-2``). The tile's share of the
+  clock budget (222 ps at its latest register against 210 ps, run
+  ``tile-route-2``) and the trunk's (312 to 321 ps against 300 ps, run
+  ``top-route-42``) are exceeded and stay open.
+- The port budgets count from a register of the strip, with no common path
+  credit to the tile pins, so the derates take part of the lane inputs'
+  setup and hold (Top-level constraints, section Tile clock pins before the
+  tree).
+- The DRC deck ran on a sample of windows, 256 of the top's 1,280 (run
+  ``top-signoff-2``) and 36 of the tile's 120 (run ``tile-signoff-3``). The
+  others were not checked.
+- The drop analysis is static, from ideal supplies at the bumps. Dynamic drop
+  and current density were not analysed.
+- Power was computed at TT only, without glitch power, and averaged over a
+  run that includes reset and drain. Leakage at SS and 100 C was not
+  computed.
+- The simulations on the final netlists have no delays. The block's scan
+  shift has no timed run, so the scan paths across the tile boundary are
+  judged by sign-off's shift mode and flat timing alone. Capture cycles and
+  test patterns were not simulated (Scan, section Limits).
+- The offset between ``clk`` and ``hclk`` that the chip may add in shift was
+  not analysed.
+- The TAP has no reset pin, and in four-state gate simulation its state stays
+  unknown however long ``tap_tms`` is held high. The project's netlist
+  simulations therefore start every flop from a random value. A chip
+  simulation of the block's netlist needs the same, or a known state loaded
+  into the TAP's flops.
+- The hand-off views were not built for this manual, and the timing model
+  was not compared here with the routed block's own port timing.
+- The tables' timing, power and drop are estimates (see Estimates).
