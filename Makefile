@@ -176,3 +176,4 @@ include scan.mk
 include netsim.mk
 include signoff.mk
 include flat.mk
+include handoff.mk
