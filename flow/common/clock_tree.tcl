@@ -1,4 +1,4 @@
-# every clock gate becomes the LVT gate that the tree is built for
+# every clock gate becomes the gate that the tree is built for
 set db [ord::get_db]
 set gate [$db findMaster $::env(CTS_GATE_CELL)]
 if {$gate eq "NULL"} {

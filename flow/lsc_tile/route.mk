@@ -7,11 +7,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # set, so they are passed under a name of their own.
 export FLOW_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree.tcl
-# Stronger buffers and gates than BUFx12 and ICGx1 take about 25 ps off the
-# insertion, most of it where the gates drive their branches.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
-export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+# Faster buffers and gates than BUFx12 and ICGx1 take about 25 ps off the
+# insertion, most of it where the gates drive their branches, and SLVT ones
+# another 35 ps. With LVT cells the latest register was 222 ps behind the
+# pin, over the plan's 210 ps.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CTS_BUF_DISTANCE = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/repair_after_tree.tcl
