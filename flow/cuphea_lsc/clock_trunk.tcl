@@ -9,8 +9,10 @@
 # pins 16 ps sooner without it.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set tree_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# SLVT cells: with LVT ones the trunk reached the tile pins at 312 to 321 ps
+# at SS, over the plan's 300 ps, and most of that is cell delay
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tree_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set trunk_x [expr {$::west_strip / 2}]
 set repeater_span 110.0
 set ::clock_buffers {}

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set ::clock_pad_cell BUFx2_ASAP7_75t_L
-set tile_insertion 207.0
+set tile_insertion 184.0
 
 # arrivals for the balance are nominal, slow corner
 foreach side {-early -late} {
@@ -99,7 +99,7 @@ dict for {table iterms} $tables {
   foreach iterm $iterms {
     $iterm connect [lindex $ancestors 0]
   }
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clock_table \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name clock_table \
     -load_pins [lmap iterm $iterms { get_pins $table/[[$iterm getMTerm] getName] }] -location [list $x $y]]
   set input [[$block findInst [get_full_name $buffer]] findITerm A]
   set table_pins [get_pins $table/*clk]

@@ -7,9 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # set, so they are passed under a name of their own.
 export FLOW_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
+# The first strip tap's registers spread over 150 by 200 um, and buffers at
+# most 100 um apart gave its tree five levels.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair_after_tree.tcl
 
