@@ -9,7 +9,15 @@ foreach port [all_inputs] {
 }
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"]
+# The tiles' scan inputs stay: the scan input ports reach them through the
+# top's gates, and their hold at the fast corner is a shift path alone.
+set tile_inputs {}
+foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"] {
+  if {![string match scan_in* [get_property $pin lib_pin_name]]} {
+    lappend tile_inputs $pin
+  }
+}
+set_false_path -hold -to $tile_inputs
 foreach clock {scan_clk scan_hclk tck} {
   set functional {}
   foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
