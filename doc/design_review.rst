@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan. Each fault below was shown with a worked case,
 and the plan was changed as the fix column says. A second review of the plan
-added the rows S1 to S5. The last column names the test or run that covers
+added the rows S1 to S5, and a review of the change to SLVT clock cells
+at closure added S6. The last column names the test or run that covers
 each row, and the state column says whether it has run on the current design.
 
 .. list-table::
@@ -102,11 +103,11 @@ each row, and the state column says whether it has run on the current design.
    * - R10
      - RVT clock cells gave 628 ps nominal insertion against 600 ps
      - medium
-     - LVT clock buffers and gates; trunk 300 ps, tile 210 ps
+     - LVT clock buffers and gates; trunk 300 ps, tile 210 ps. At closure
+       the LVT trees missed both shares, and the clock cells became SLVT
+       (row S6)
      - flat timing script (insertion); Vt share script
-     - passes: insertion 592.6 ps at SS with derates (``flat-2``); SLVT 1.2%
-       of the tile's cells; the tile's tree is 222 ps at its latest flop,
-       over its 210 ps share
+     - FLAT_R10
    * - R11
      - inactive lanes with stale addresses became segment heads and bogus
        requests
@@ -158,6 +159,20 @@ each row, and the state column says whether it has run on the current design.
      - the tile's request register is a two-entry queue
      - bench run ``stream`` into tile 1
      - passes
+   * - S6
+     - review of the change to SLVT clock cells: the top's flow puts the
+       strip's registers at the tile pins plus the tile's mean insertion,
+       a constant of 207 ps from the LVT tile. The SLVT tile is about 30 ps
+       faster, so the strip would have been clocked that much after the tiles,
+       taking it from the lane inputs' setup and the tiles' hold into the
+       strip, and the strip would have set the block's latest register
+     - high
+     - the constant and the tile pins' latencies before the tree are taken
+       from the SLVT tile's views (184 ps); the clock arrivals that chip
+       integration balances against are given again at each corner
+     - flat timing (insertion, setup, hold); sign-off port figures; the
+       integration notes' clock table
+     - FLAT_S6
 
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.

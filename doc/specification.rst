@@ -320,8 +320,13 @@ project's own script runs from the entry to the middle of the column, and a
 balanced binary tree with equal branch lengths runs from there to the eight
 tile clock pins and to the strip's flops and tables. Most of every tile's
 clock path is then shared, so common path pessimism removal takes the derate
-off it. Clock buffers and clock gates are LVT, which does not count toward the
-SLVT share.
+off it. Clock buffers and clock gates are SLVT and count toward the SLVT
+share. With LVT clock cells the routed layouts reached the tile pins at 312
+to 321 ps and a tile's latest register 222 ps after its pin, over the budgets
+below, and left the block's insertion 7.4 ps inside its limit with derates.
+About two thirds of the trunk's delay is cell delay, and SLVT cells are about
+17% faster at the slow corner. The tree holds about 3,600 cells, under 1.5%
+of the block's.
 
 .. list-table::
    :header-rows: 1
