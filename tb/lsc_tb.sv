@@ -410,6 +410,7 @@ module lsc_tb;
   longint last_accept_edge [TILES];
   int latency_worst;
   int latency_count;
+  int latency_exact;
   bit util_on;
   longint util_cycles;
   longint util_count [2];
@@ -632,6 +633,9 @@ module lsc_tb;
       latency_count++;
       if (latency > latency_worst)
         latency_worst = latency;
+      if (latency_exact != 0 && latency != latency_exact)
+        fail($sformatf("SM %0d tile %0d: first request of an uncontended pass (taken on edge %0d) shown after %0d cycles, not %0d",
+                       sm, tile, expected[tile][0].pass_edge, latency, latency_exact));
     end
 
     if (!l1_req_ready[sm])
@@ -1587,6 +1591,38 @@ module lsc_tb;
     $display("FIGURE workload_to_ns %0.0f", window_to_ns);
   endtask
 
+  // A lone pass to another tile of the SM, then a single-line stream one
+  // cycle later. The grant rests on the other tile until its request has
+  // left, so the stream's first request waits one cycle for it. The request
+  // queue absorbs that cycle, and the tile still takes a pass every cycle
+  // (Specification, section Tile pipeline).
+  task automatic stream_after_pass(int tile, int other);
+    localparam int PASSES = 24;
+    longint other_edge;
+    int stream_cycles;
+    cycles(1);
+    offer(other, stimulus::lines_pass(1));
+    offer_on[other] = 1'b1;
+    cycles(1);
+    for (int i = 0; i < PASSES; i++)
+      offer(tile, stimulus::lines_pass(1));
+    first_accept_edge[tile] = -1;
+    offers_refused[tile] = 0;
+    skid_rule[tile] = 1'b1;
+    offer_on[tile] = 1'b1;
+    wait_offers_taken(8'd1 << tile, 10 * PASSES);
+    skid_rule[tile] = 1'b0;
+    other_edge = last_accept_edge[other];
+    stream_cycles = int'(last_accept_edge[tile] - first_accept_edge[tile] + 1);
+    if (first_accept_edge[tile] - other_edge != 1)
+      fail($sformatf("bench: stream into tile %0d started %0d cycles after the pass to tile %0d, not one", tile,
+                     first_accept_edge[tile] - other_edge, other));
+    if (stream_cycles != PASSES || offers_refused[tile] != 0)
+      fail($sformatf("tile %0d: %0d single-line passes took %0d cycles, %0d offers refused, with the grant resting on tile %0d at the start",
+                     tile, PASSES, stream_cycles, offers_refused[tile], other));
+    drain(1000);
+  endtask
+
   // single-line stream into one idle tile
   task automatic test_stream();
     int stream_cycles;
@@ -1605,6 +1641,9 @@ module lsc_tb;
     check_counters("stream, after clearing REQ_COUNT0");
     check_status("stream");
     $display("FIGURE line_stream_cycles %0d", stream_cycles);
+    for (int tile = 0; tile < TILES; tile++)
+      stream_after_pass(tile, 4 * (tile / 4) + (tile + 1) % 4);
+    check_status("streams started behind another tile's pass");
     counter_wrap();
     counter_carry();
   endtask
@@ -1882,6 +1921,24 @@ module lsc_tb;
     check_status("counter carry");
   endtask
 
+  // two lone passes to tiles of one SM, the second gap cycles after the first
+  task automatic pass_pair(int first, int second, int gap);
+    longint first_edge;
+    cycles(1);
+    offer(first, stimulus::lines_pass(1));
+    offer_on[first] = 1'b1;
+    cycles(gap);
+    offer(second, stimulus::lines_pass($urandom_range(1, 8)));
+    offer_on[second] = 1'b1;
+    first_edge = last_accept_edge[first];
+    latency_exact = 13;
+    drain(300);
+    latency_exact = 0;
+    if (last_accept_edge[second] - first_edge != gap)
+      fail($sformatf("bench: passes to tiles %0d and %0d taken %0d cycles apart, not %0d", first, second,
+                     last_accept_edge[second] - first_edge, gap));
+  endtask
+
   // uncontended latency
   task automatic test_latency();
     stimulus::make_work_tags(64);
@@ -1900,9 +1957,21 @@ module lsc_tb;
       offer_on[tile + 4] = 1'b1;
       drain(300);
     end
-    check_status("latency");
     if (latency_count != 24)
       fail($sformatf("latency: %0d first requests measured, expected 24", latency_count));
+
+    // The second pass follows the first by two or more cycles, so its
+    // request reaches the arbiter after the first one has left the port.
+    // The grant then moves from an idle tile to a busy one, and neither
+    // pass meets another request, so each shows its first request after 13
+    // cycles (Interface, section Latency and throughput).
+    for (int sm = 0; sm < 2; sm++)
+      for (int first = 4 * sm; first < 4 * sm + 4; first++)
+        for (int second = 4 * sm; second < 4 * sm + 4; second++)
+          if (second != first)
+            for (int gap = 2; gap <= 4; gap++)
+              pass_pair(first, second, gap);
+    check_status("latency");
     if (latency_worst > 16)
       fail($sformatf("latency: %0d cycles from a pass to its first request, the specification's bound is 16", latency_worst));
     $display("FIGURE latency_cycles %0d", latency_worst);
@@ -3167,6 +3236,7 @@ module lsc_tb;
     status_unknown = '0;
     latency_worst = 0;
     latency_count = 0;
+    latency_exact = 0;
     util_on = 1'b0;
     util_cycles = 0;
     snapshot_waits_worst = 0;
