@@ -296,7 +296,11 @@ Latency and throughput
 
 Without contention the first request of a pass is valid on the L1 port 13
 cycles after the pass's transfer: a pass taken on edge ``n`` shows
-``l1_req_valid`` in the cycle after edge ``n+12``. The bound is 16 cycles. A
+``l1_req_valid`` in the cycle after edge ``n+12``. Without contention means
+that no other tile of the SM has a request waiting and that the SM's grant
+has rested for at least two cycles. A grant that still rests on another tile,
+whose last request left in the cycle before, costs one cycle more (14
+cycles). The bound is 16 cycles. A
 tile takes one pass every cycle while its passes each touch one line, its
 SM's port is free and its table has free entries. Each SM's L1 port carries one
 request a cycle.
