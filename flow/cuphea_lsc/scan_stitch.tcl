@@ -111,11 +111,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # scan input, buffered at its pin and gated by the qualified enable
   set in_port [$block findBTerm "scan_in\[$port\]"]
   set in_box [$in_port getBBox]
+  # Held, or hold repair on the scan inputs takes the buffer out and leaves
+  # the port on the gate, which sign-off's port buffer rule fails.
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
   [$buffer findITerm A] connect [port_net $block "scan_in\[$port\]"]
   set buffered [odb::dbNet_create $block scan_in_buffered_$port]
   [$buffer findITerm Y] connect $buffered
   place_at $buffer [$in_box xMin] $floor
+  $buffer setDoNotTouch 1
   set in_gate [gate $block $gate_master scan_in_gate_$port $buffered $enable]
   place_at $in_gate [$in_box xMin] $floor
 
