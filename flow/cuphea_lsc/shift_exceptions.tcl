@@ -21,7 +21,7 @@ set_false_path -hold -to $tile_inputs
 foreach clock {scan_clk scan_hclk tck} {
   set functional {}
   foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
-    if {[get_property $pin lib_pin_name] eq "SI"} continue
+    if {[get_property $pin lib_pin_name] eq "SI" || [string match scan_in* [get_property $pin lib_pin_name]]} continue
     if {[string match scan_lockup_* [get_full_name [get_property $pin instance]]]} continue
     lappend functional $pin
   }
