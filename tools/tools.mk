@@ -94,10 +94,10 @@ tools-check:
 # Scan shift simulation of a netlist: the scan script runs these with
 # SCAN_FILES (file list) and SCAN_TOP set, from X. SCAN_SIM leaves out the
 # cell models' specify blocks and so has no delays. SCAN_SIM_TIMED keeps them
-# for a run with a delay file, and a timing check that fails makes its flop
-# unknown.
+# for a run with a delay file, and its timing checks go to the report below.
 SCAN_SIM = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP -nospecify --threads $(or $(SCAN_THREADS),4)
-SCAN_SIM_TIMED = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP --threads $(or $(SCAN_THREADS),4)
+SCAN_SIM_TIMED = $(SIM_EXE) sim -f $$SCAN_FILES --top $$SCAN_TOP --threads $(or $(SCAN_THREADS),4) \
+  -tchk_report $$SCAN_CHECKS
 
 # an OpenROAD script run by the router outside the flow, such as the scan
 # shift test's delay file
@@ -124,3 +124,18 @@ NETSIM_SIM = $(SIM_EXE) sim -f $$NETSIM_FILES --top $$NETSIM_TOP $$NETSIM_PLUSAR
 # the block's scan shift, from the same random start, since it loads scan_mode
 # through the TAP
 BLOCK_SCAN_SIM = $(SCAN_SIM) -initreg random:$$SCAN_SEED
+
+# Timed runs. The benches annotate the delay file themselves. A timing check
+# that fails is written to the report named by SCAN_CHECKS or NETSIM_CHECKS
+# (times in ps) and leaves the flop's value alone, so that the first stages
+# of the synchronizers, which miss their checks by design, do not turn the
+# block unknown. SIM_SDF_APPLIED is the line of the annotation log that names
+# the file annotated, SIM_SDF_MISSED the warning that counts the entries left
+# out, and SIM_CHECK_COLUMNS the report's columns of time, instance and check.
+SIM_SDF_APPLIED := '^annotated from (?P<file>\S+)$$'
+SIM_SDF_MISSED := '^$(SIM_EXE): warning: (?P<file>\S+): (?P<count>\d+) entries were not applied$$'
+SIM_CHECK_COLUMNS := t,instance,check
+SIM_SDF_OPTIONS = --sdf-applied $(SIM_SDF_APPLIED) --sdf-missed $(SIM_SDF_MISSED) --check-columns $(SIM_CHECK_COLUMNS)
+NETSIM_SIM_TIMED = $(SIM_EXE) sim -f $$NETSIM_FILES --top $$NETSIM_TOP $$NETSIM_PLUSARGS \
+  --threads $(or $(NETSIM_THREADS),4) --seed $$NETSIM_SEED -initreg random:$$NETSIM_SEED -tchk_report $$NETSIM_CHECKS
+BLOCK_SCAN_SIM_TIMED = $(SCAN_SIM_TIMED) -initreg random:$$SCAN_SEED
