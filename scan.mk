@@ -12,7 +12,7 @@ TILE_SCAN_BAD = build/scan-tile-bad
 TILE_SCAN_SHIFT = $(SCAN_SHIFT) --design lsc_tile --chains $(TILE_SCAN_CHAINS) \
   --clock clk --enable scan_en --hold rst_n=1
 
-.PHONY: tile-scan-shift tile-scan-shift-bad tile-scan-shift-timed
+.PHONY: tile-scan-shift tile-scan-shift-bad tile-scan-shift-timed tile-scan-shift-timed-bad
 
 # Runs on the final netlist as it stands, so that it never starts the flow
 # again. Make tile-final first.
@@ -77,4 +77,38 @@ tile-scan-shift-timed:
 	  $(PNR_SCRIPT) tb/scan/shift_delays.tcl > $(TILE_SCAN_TIMED)/delays.log 2>&1 \
 	  || { tail -20 $(TILE_SCAN_TIMED)/delays.log; exit 1; }
 	$(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM_TIMED)' --netlist $(TILE_SCAN_NETLIST) \
-	  --work $(TILE_SCAN_TIMED) --sdf $(TILE_SCAN_TIMED)/lsc_tile.sdf
+	  --work $(TILE_SCAN_TIMED) --sdf $(TILE_SCAN_TIMED)/lsc_tile.sdf $(SIM_SDF_OPTIONS)
+
+# The annotation check must stop a run whose delay file names cells that the
+# netlist lacks (the tile's hold buffers renamed in a copy) and a run whose
+# cell models leave out their specify blocks, on the signed-off tile.
+TILE_SCAN_TIMED_BAD = build/timed-tile-bad
+
+tile-scan-shift-timed-bad:
+	rm -rf $(TILE_SCAN_TIMED_BAD) && mkdir -p $(TILE_SCAN_TIMED_BAD)
+	SCAN_LIBS='$(strip $(SCAN_LIBS))' SCAN_NETLIST=$(TILE_SIGNOFF)/layout/final.v SCAN_DESIGN=lsc_tile \
+	  SCAN_SDC=constraints/lsc_tile/flow.sdc SCAN_SPEF=$(TILE_SIGNOFF)/parasitics/$(SCAN_CORNER).spef \
+	  SCAN_SDF=$(TILE_SCAN_TIMED_BAD)/lsc_tile.sdf \
+	  $(PNR_SCRIPT) tb/scan/shift_delays.tcl > $(TILE_SCAN_TIMED_BAD)/delays.log 2>&1 \
+	  || { tail -20 $(TILE_SCAN_TIMED_BAD)/delays.log; exit 1; }
+	sed 's/(INSTANCE hold/(INSTANCE renamed_hold/' $(TILE_SCAN_TIMED_BAD)/lsc_tile.sdf > $(TILE_SCAN_TIMED_BAD)/renamed.sdf
+	@renamed=$$(grep -c '(INSTANCE renamed_hold' $(TILE_SCAN_TIMED_BAD)/renamed.sdf); \
+	output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM_TIMED)' --netlist $(TILE_SIGNOFF)/layout/final.v \
+	  --chains runs/scan/lsc_tile_scan_chains.tsv --work $(TILE_SCAN_TIMED_BAD)/renamed \
+	  --sdf $(TILE_SCAN_TIMED_BAD)/renamed.sdf $(SIM_SDF_OPTIONS)); \
+	status=$$?; echo "$$output" | tail -2; \
+	if [ $$renamed -gt 0 ] && [ $$status -eq 1 ] \
+	  && echo "$$output" | grep -q '^scan shift: FAIL (could not run: the delay file was not annotated in full ([1-9][0-9]* entries left out'; then \
+	  echo "a delay file with $$renamed cells that the netlist lacks stops the test, as it must"; \
+	else \
+	  echo "a delay file with $$renamed cells that the netlist lacks did not stop the test (exit $$status)"; exit 1; \
+	fi
+	@output=$$($(TILE_SCAN_SHIFT) --simulator '$(SCAN_SIM)' --netlist $(TILE_SIGNOFF)/layout/final.v \
+	  --chains runs/scan/lsc_tile_scan_chains.tsv --work $(TILE_SCAN_TIMED_BAD)/untimed \
+	  --sdf $(TILE_SCAN_TIMED_BAD)/lsc_tile.sdf $(SIM_SDF_OPTIONS)); \
+	status=$$?; echo "$$output" | tail -2; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^scan shift: FAIL (could not run: the delay file was not annotated in full'; then \
+	  echo "a run without the cell models' delays stops the test, as it must"; \
+	else \
+	  echo "a run without the cell models' delays did not stop the test (exit $$status)"; exit 1; \
+	fi

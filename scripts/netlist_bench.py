@@ -10,10 +10,12 @@ import time
 
 sys.dont_write_bytecode = True
 from scan_shift import CannotRun, read_models, write_threshold_models
+import delay_annotation
 
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[[^\]]*\]\s*)?([^;]+);")
 
 
 def read_netlist(path):
@@ -46,6 +48,66 @@ def defined_modules(path):
         raise CannotRun(f"no source at {path}")
     with open(path) as handle:
         return {match.group(1) for match in (MODULE.match(line) for line in handle) if match}
+
+
+def write_shell(args, netlist_path, top, work):
+    """A copy of the top's netlist under another name, inside a shell of the top's name that delays the named
+    clock inputs and annotates the delay file."""
+    routed = f"{top}_routed"
+    with open(netlist_path) as handle:
+        text = handle.read()
+    text, renamed = re.subn(rf"^(\s*module\s+){re.escape(top)}\b", rf"\g<1>{routed}", text, count=1, flags=re.MULTILINE)
+    if not renamed:
+        raise CannotRun(f"{netlist_path} has no module {top}")
+    copy = os.path.join(work, f"{routed}.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+
+    ports = []
+    inside = False
+    for line in text.splitlines():
+        if not inside:
+            inside = re.match(rf"^\s*module\s+{routed}\b", line) is not None
+            continue
+        if re.match(r"^\s*endmodule\b", line):
+            break
+        port = PORT.match(line)
+        if port:
+            direction, bits, names = port.groups()
+            ports.extend((direction, (bits or "").strip(), name.strip()) for name in names.split(","))
+    names = [name for _, _, name in ports]
+    leads = {}
+    for item in args.lead:
+        port, _, value = item.partition("=")
+        try:
+            leads[port] = float(value)
+        except ValueError:
+            raise CannotRun(f"--lead {item} is not PORT=NS")
+        if port not in names or next(direction for direction, _, name in ports if name == port) != "input":
+            raise CannotRun(f"the lead names {port}, which is no input of {top}")
+        if leads[port] < 0:
+            raise CannotRun(f"the lead of {port} is negative ({value} ns)")
+
+    lines = ["`timescale 1ns/1ps", "", f"module {top} ({', '.join(names)});"]
+    lines.extend(f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports)
+    lines.append("")
+    # A transport delay, since the lead is longer than the clock's pulses.
+    for port, lead in sorted(leads.items()):
+        lines.append(f"  reg {port}_led;")
+        lines.append(f"  always @({port}) {port}_led <= #{lead:.3f} {port};")
+    lines.append("")
+    connections = ",\n".join(f"    .{name}({name + '_led' if name in leads else name})" for name in names)
+    lines.append(f"  {routed} u_routed (\n{connections}\n  );")
+    lines.append("")
+    if args.sdf:
+        lines.append("  " + delay_annotation.annotation_call(os.path.abspath(args.sdf), "u_routed", args.delays,
+                                                              "annotation.log"))
+        lines.append("")
+    lines.append("endmodule")
+    shell = os.path.join(work, f"{top}_shell.sv")
+    with open(shell, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return copy, shell
 
 
 def run(args):
@@ -85,9 +147,27 @@ def run(args):
     os.makedirs(work, exist_ok=True)
     threshold_models = os.path.join(work, "threshold_models.v")
     write_threshold_models(threshold_models, cells, models)
+    netlist_files = [os.path.abspath(path) for path in args.netlist]
+    macro_counts = {}
+    if args.sdf or args.lead:
+        # the shell wraps the first module of --gates
+        top = args.gates[0]
+        if args.sdf and not os.path.isfile(args.sdf):
+            raise CannotRun(f"no delay file at {args.sdf}")
+        if args.sdf and not (args.sdf_applied and args.sdf_missed and args.check_columns):
+            raise CannotRun("a delay file needs the simulator's messages (--sdf-applied, --sdf-missed, "
+                            "--check-columns)")
+        copy, shell = write_shell(args, netlist_modules[top], top, work)
+        netlist_files = [copy if path == os.path.abspath(netlist_modules[top]) else path for path in netlist_files]
+        netlist_files.append(shell)
+        if args.sdf:
+            macro_counts = delay_annotation.macro_entries(args.sdf, args.macro_cell)
+        leads = ", ".join(f"{item.replace('=', ' by ')} ns" for item in args.lead)
+        print(f"{top}: wrapped in {shell}" + (f", leading {leads}" if leads else "")
+              + (f", {args.delays} delays of {args.sdf}" if args.sdf else ""))
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        for path in model_files + [threshold_models] + [os.path.abspath(path) for path in args.netlist]:
+        for path in model_files + [threshold_models] + netlist_files:
             handle.write(path + "\n")
         for path in args.source:
             handle.write(os.path.abspath(path) + "\n")
@@ -99,9 +179,14 @@ def run(args):
     for test, seed in runs:
         name = f"{test} seed {seed}"
         log = os.path.join(work, f"{test}-{seed}.log")
-        plusargs = f"+test={test} +seed={seed}"
+        plusargs = f"+test={test} +seed={seed}" + (f" +period_ns={args.period:g}" if args.period else "")
+        checks = os.path.join(work, f"{test}-{seed}-checks.tsv")
+        annotation_log = os.path.join(work, "annotation.log")
+        for path in (checks, annotation_log):
+            if os.path.exists(path):
+                os.remove(path)
         environment = dict(os.environ, NETSIM_FILES=file_list, NETSIM_TOP=args.top, NETSIM_PLUSARGS=plusargs,
-                           NETSIM_SEED=str(seed), NETSIM_WORK=work)
+                           NETSIM_SEED=str(seed), NETSIM_WORK=work, NETSIM_CHECKS=checks)
         start = time.monotonic()
         try:
             with open(log, "w") as handle:
@@ -118,8 +203,28 @@ def run(args):
                          "an unknown time")
         for line in failures[:args.show]:
             print(f"    {line}")
+        annotated = None
+        if args.sdf:
+            annotated = delay_annotation.judge(args.sdf, lines, annotation_log, args.sdf_applied, args.sdf_missed,
+                                               macro_counts)
+            print(f"    delays: {annotated[1]}")
+            try:
+                found = delay_annotation.read_checks(checks, args.check_columns.split(","), args.crossing)
+            except ValueError as reason:
+                found = None
+                print(f"    timing checks: {reason}")
+            if found is None:
+                annotated = (False, f"no timing check report {checks}")
+            else:
+                print("    timing checks" + (" outside the crossings" if args.crossing else "")
+                      + f": {delay_annotation.summarize_checks(found)}")
+                if found and annotated[0]:
+                    annotated = (False, f"{len(found)} failed timing checks")
         if status is None:
             result = ("FAIL", f"could not run: the simulator ran past {args.timeout} s")
+        elif annotated is not None and not annotated[0]:
+            result = ("FAIL", f"delays: {annotated[1]}, {verdicts[-1] if verdicts else 'no bench verdict'}, "
+                              f"exit {status}, {seconds:.0f} s")
         elif status == 0 and verdicts == ["BENCH PASS"]:
             result = ("PASS", f"{seconds:.0f} s, {simulated} simulated")
         elif any(verdict.startswith("BENCH FAIL") for verdict in verdicts):
@@ -152,6 +257,21 @@ def main():
                              "and $NETSIM_PLUSARGS")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--show", type=int, default=5, help="bench failure lines to print for each run")
+    parser.add_argument("--period", type=float, help="core clock period in ns (+period_ns)")
+    parser.add_argument("--sdf", help="delay file of the top module of --gates, for a run with cell and wire delays")
+    parser.add_argument("--delays", choices=sorted(delay_annotation.VALUES), default="max",
+                        help="which delays of the file's triples")
+    parser.add_argument("--lead", action="append", default=[],
+                        help="PORT=NS: the top sees this input that much later, which leads a clock by its insertion")
+    parser.add_argument("--macro-cell", action="append", default=[],
+                        help="cell type whose model has no specify block, whose entries the simulator may leave out")
+    parser.add_argument("--sdf-applied", help="pattern of the annotation log's line, with the group file")
+    parser.add_argument("--sdf-missed", help="pattern of the simulator's line on entries left out, "
+                                             "with the groups file and count")
+    parser.add_argument("--check-columns",
+                        help="columns of time (ps), instance and check in the simulator's timing check report")
+    parser.add_argument("--crossing", help="pattern of the instances whose timing checks fail by design: "
+                                           "the first stages of the synchronizers")
     args = parser.parse_args()
 
     try:

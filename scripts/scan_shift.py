@@ -12,6 +12,9 @@ import sys
 import time
 from string import Template
 
+sys.dont_write_bytecode = True
+import delay_annotation
+
 CELL_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
@@ -190,12 +193,15 @@ def write_testbench(args, template_path, path, ports, chains, width, cycles, sna
         template = Template(handle.read())
     annotation = ""
     if args.sdf:
-        annotation = f"  initial $sdf_annotate(\"{os.path.abspath(args.sdf)}\", dut);\n\n"
+        call = delay_annotation.annotation_call(os.path.abspath(args.sdf), "dut", args.delays, files["annotation"])
+        annotation = f"  {call}\n\n"
     text = template.substitute(
         annotation=annotation,
         chains=width,
         cycles=cycles,
         period_ns=f"{args.period:g}",
+        strobe_ns=f"{args.strobe:g}",
+        strobe_wait="      #(STROBE);\n" if args.strobe else "",
         tap_setup=1 if args.tap else 0,
         ir_length=len(instruction),
         ir_value=f"32'b{instruction}",
@@ -435,6 +441,8 @@ def run(args):
         _, tile_instances = read_netlist(args.tile_netlist, args.tile_design)
     if args.sdf and not os.path.isfile(args.sdf):
         raise CannotRun(f"no delay file at {args.sdf}")
+    if args.sdf and not (args.sdf_applied and args.sdf_missed and args.check_columns):
+        raise CannotRun("a delay file needs the simulator's messages (--sdf-applied, --sdf-missed, --check-columns)")
     chains, outside = gather_chains(args, instances, tile_instances)
     if args.scan_in not in ports:
         raise CannotRun(f"the design has no port {args.scan_in}")
@@ -464,6 +472,8 @@ def run(args):
     flush_cycles = longest + args.margin
     sections = (random_cycles, flush_cycles, flush_cycles)
     cycles = sum(sections)
+    if not 0 <= args.strobe < args.period / 4:
+        raise CannotRun(f"a strobe of {args.strobe:g} ns does not come before the rising edge at {args.period / 4:g} ns")
     if args.margin < SNAPSHOTS:
         raise CannotRun(f"a margin of {args.margin} leaves no room for {SNAPSHOTS} snapshots")
     snapshot_cycles = list(range(random_cycles - SNAPSHOTS + 1, random_cycles + 1))
@@ -483,8 +493,10 @@ def run(args):
         "stimulus": os.path.join(work, "stimulus.txt"),
         "response": os.path.join(work, "response.txt"),
         "state": os.path.join(work, "state.txt"),
+        "annotation": os.path.join(work, "annotation.log"),
+        "checks": os.path.join(work, "checks.tsv"),
     }
-    for path in (files["response"], files["state"]):
+    for path in (files["response"], files["state"], files["annotation"], files["checks"]):
         if os.path.exists(path):
             os.remove(path)
     with open(files["stimulus"], "w") as handle:
@@ -519,7 +531,7 @@ def run(args):
     if not args.simulator:
         raise CannotRun("no simulator command was given")
     environment = dict(os.environ, SCAN_FILES=file_list, SCAN_TOP="scan_shift_tb", SCAN_WORK=work,
-                       SCAN_SEED=str(args.seed))
+                       SCAN_SEED=str(args.seed), SCAN_CHECKS=files["checks"])
     log = os.path.join(work, "simulation.log")
     print(f"shift: {cycles:,} cycles at {args.period:g} ns ({random_cycles:,} random, "
           f"{flush_cycles:,} zeros, {flush_cycles:,} ones), seed {args.seed}")
@@ -537,6 +549,24 @@ def run(args):
     if status != 0:
         sys.stdout.write("".join("    " + line for line in log_lines[-15:]))
         raise CannotRun(f"the simulator exited with {status}")
+
+    # the delay file and the timing checks
+    timing_failed = 0
+    if args.sdf:
+        counts = delay_annotation.macro_entries(args.sdf, args.macro_cell)
+        annotated, detail = delay_annotation.judge(args.sdf, [line.rstrip("\n") for line in log_lines],
+                                                   files["annotation"], args.sdf_applied, args.sdf_missed, counts)
+        print(f"delays: {args.delays} of {args.sdf}: {detail}")
+        if not annotated:
+            raise CannotRun(f"the delay file was not annotated in full ({detail})")
+        try:
+            failures = delay_annotation.read_checks(files["checks"], args.check_columns.split(","))
+        except ValueError as reason:
+            raise CannotRun(str(reason))
+        if failures is None:
+            raise CannotRun(f"the simulation wrote no timing check report {files['checks']}")
+        timing_failed = len(failures)
+        print(f"timing checks: {delay_annotation.summarize_checks(failures)}")
 
     # the TAP's data register must read back what it was loaded with
     if args.tap:
@@ -582,7 +612,7 @@ def run(args):
         print(f"missing chains: {', '.join(str(bit + args.chain_offset) for bit in missing)} "
               f"(no chain file names them)")
     failed = sum(1 for result in results if not result["passed"])
-    return failed, balanced, len(results)
+    return failed, balanced, len(results), timing_failed
 
 
 def main():
@@ -614,6 +644,8 @@ def main():
     parser.add_argument("--tap-in", default="tap_tdi")
     parser.add_argument("--tap-out", default="tap_tdo")
     parser.add_argument("--period", type=float, default=5.0, help="shift period in ns")
+    parser.add_argument("--strobe", type=float, default=0.0,
+                        help="ns into each cycle at which the scan outputs are sampled, before the rising edge")
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tolerance", type=float, default=0.10, help="allowed spread of a chain from its level's mean")
@@ -621,19 +653,30 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulator")
     parser.add_argument("--table", help="reStructuredText table of the chains to write")
     parser.add_argument("--sdf", help="delay file to annotate, for a run with cell and wire delays")
+    parser.add_argument("--delays", choices=sorted(delay_annotation.VALUES), default="max",
+                        help="which delays of the file's triples")
+    parser.add_argument("--macro-cell", action="append", default=[],
+                        help="cell type whose model has no specify block, whose entries the simulator may leave out")
+    parser.add_argument("--sdf-applied", help="pattern of the annotation log's line, with the group file")
+    parser.add_argument("--sdf-missed", help="pattern of the simulator's line on entries left out, "
+                                             "with the groups file and count")
+    parser.add_argument("--check-columns",
+                        help="columns of time (ps), instance and check in the simulator's timing check report")
     args = parser.parse_args()
     if not args.clock:
         args.clock = ["clk"]
 
     try:
-        failed, balanced, count = run(args)
+        failed, balanced, count, timing_failed = run(args)
     except CannotRun as reason:
         print(f"scan shift: FAIL (could not run: {reason})")
         sys.exit(1)
-    if failed or not balanced:
+    if failed or not balanced or timing_failed:
         parts = [f"{failed} of {count} chains"] if failed else []
         if not balanced:
             parts.append("balance")
+        if timing_failed:
+            parts.append(f"{timing_failed} timing checks")
         print(f"scan shift: FAIL ({', '.join(parts)})")
         sys.exit(1)
     print(f"scan shift: PASS ({count} chains)")
