@@ -20,10 +20,9 @@ export POST_CTS_TCL = $(COMMON_FLOW_DIR)/repair_after_tree.tcl
 
 # repair, after the tree and at global route
 # Hold inside the tile reads a few ps worse at flat timing of the block than
-# alone, so the tile keeps some in hand. With the SLVT tree, 10 ps at the
-# repairs left 6.5 ps after routing (tile-route-3), and 14 ps leaves 12.
+# alone, so the tile keeps 10 ps in hand.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 14
+export HOLD_SLACK_MARGIN = 10
 
 # reports of our own replace the flow's
 export SKIP_REPORT_METRICS = 1
