@@ -204,10 +204,12 @@ block-bist-timed-bad: $(call block_sdf,FF)
 # scan shift with delays
 
 # The tester samples scan_out 1 ns ahead of the next rising edge's mean
-# arrival at the registers, the budget of the scan ports' constraints. The
-# cycle starts a quarter period ahead of that edge at the pin.
+# arrival at the registers, and drives scan_in 1 ns after it, the budgets of
+# the scan ports' constraints. The cycle starts a quarter period ahead of that
+# edge at the pin.
 BLOCK_SCAN_PERIOD = 5.0
-block_strobe = --strobe $$(awk '$$1 == "clk" { printf "%.4f", $(BLOCK_SCAN_PERIOD) / 4 + $$2 / 1000 - 1.0 }' $(call block_arrivals,$(1)))
+block_strobe = --strobe $$(awk '$$1 == "clk" { printf "%.4f", $(BLOCK_SCAN_PERIOD) / 4 + $$2 / 1000 - 1.0 }' $(call block_arrivals,$(1))) \
+  --launch $$(awk '$$1 == "clk" { printf "%.4f", $$2 / 1000 + 1.0 }' $(call block_arrivals,$(1)))
 
 BLOCK_SCAN_SHIFT_TIMED = $(SCAN_SHIFT) --simulator '$(BLOCK_SCAN_SIM_TIMED)' --design cuphea_lsc \
   --macro sim/fakeregfile_128x64.sv --tile-netlist $(BLOCK_TILE_NETLIST) --tile-chains $(BLOCK_TIMED_TILE_CHAINS) \

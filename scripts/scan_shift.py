@@ -201,6 +201,7 @@ def write_testbench(args, template_path, path, ports, chains, width, cycles, sna
         cycles=cycles,
         period_ns=f"{args.period:g}",
         strobe_ns=f"{args.strobe:g}",
+        launch_ns=f"{args.launch:g}",
         strobe_wait="      #(STROBE);\n" if args.strobe else "",
         tap_setup=1 if args.tap else 0,
         ir_length=len(instruction),
@@ -474,6 +475,8 @@ def run(args):
     cycles = sum(sections)
     if not 0 <= args.strobe < args.period / 4:
         raise CannotRun(f"a strobe of {args.strobe:g} ns does not come before the rising edge at {args.period / 4:g} ns")
+    if not 0 <= args.launch < args.period / 2:
+        raise CannotRun(f"a launch {args.launch:g} ns after the rising edge does not come before the falling one")
     if args.margin < SNAPSHOTS:
         raise CannotRun(f"a margin of {args.margin} leaves no room for {SNAPSHOTS} snapshots")
     snapshot_cycles = list(range(random_cycles - SNAPSHOTS + 1, random_cycles + 1))
@@ -646,6 +649,9 @@ def main():
     parser.add_argument("--period", type=float, default=5.0, help="shift period in ns")
     parser.add_argument("--strobe", type=float, default=0.0,
                         help="ns into each cycle at which the scan outputs are sampled, before the rising edge")
+    parser.add_argument("--launch", type=float, default=0.0,
+                        help="ns after each rising edge at the pins at which the next scan inputs are driven; "
+                             "0 drives them before the edge")
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tolerance", type=float, default=0.10, help="allowed spread of a chain from its level's mean")
