@@ -107,7 +107,9 @@ each row, and the state column says whether it has run on the current design.
        the LVT trees missed both shares, and the clock cells became SLVT
        (row S6)
      - flat timing script (insertion); Vt share script
-     - FLAT_R10
+     - passes: insertion 514.0 ps at SS with derates (``flat-3``); the
+       trunk reaches the tile pins at 273 to 283 ps and a tile's latest
+       register 191 ps after its pin
    * - R11
      - inactive lanes with stale addresses became segment heads and bogus
        requests
@@ -172,7 +174,9 @@ each row, and the state column says whether it has run on the current design.
        integration balances against are given again at each corner
      - flat timing (insertion, setup, hold); sign-off port figures; the
        integration notes' clock table
-     - FLAT_S6
+     - passes: the port budgets' reference register, in a tile, lies 9.0 ps
+       after the mean of the top's registers at SS; setup +38.4 ps and hold
+       +9.1 ps across the levels (``flat-3``)
 
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.

@@ -4,33 +4,33 @@ cuphea_lsc,bench_latency_cycles,13
 cuphea_lsc,bench_line_stream_cycles,1024
 cuphea_lsc,bench_workload_from_ns,444
 cuphea_lsc,bench_workload_to_ns,3273
-cuphea_lsc,cell_area_um2,4830.84
+cuphea_lsc,cell_area_um2,4925.97
 cuphea_lsc,core_area_um2,125550
 cuphea_lsc,die_area_um2,125550
-cuphea_lsc,excepted_endpoints,3308
+cuphea_lsc,excepted_endpoints,2808
 cuphea_lsc,exceptions,19
-cuphea_lsc,hold_slack_ns,0.009824
+cuphea_lsc,hold_slack_ns,0.009474
 cuphea_lsc,max_delays_ns,5.943
 cuphea_lsc,period_ns,0.943
-cuphea_lsc,power_mw,105.877
-cuphea_lsc,setup_slack_ns,0.031354
-cuphea_lsc,synth_cells,17443
+cuphea_lsc,power_mw,108.038
+cuphea_lsc,setup_slack_ns,0.04982
+cuphea_lsc,synth_cells,17668
 cuphea_lsc,timed_endpoints,34203
-cuphea_lsc,wire_length_um,466075
+cuphea_lsc,wire_length_um,479005
 lsc_tile,bench_l1_port_util_pct,100
 lsc_tile,bench_latency_cycles,13
 lsc_tile,bench_line_stream_cycles,1024
 lsc_tile,bench_workload_from_ns,444
 lsc_tile,bench_workload_to_ns,3273
-lsc_tile,cell_area_um2,5992.51
+lsc_tile,cell_area_um2,6007.92
 lsc_tile,core_area_um2,10328.1
 lsc_tile,die_area_um2,10774.5
 lsc_tile,excepted_endpoints,0
 lsc_tile,exceptions,2
-lsc_tile,hold_slack_ns,0.009758
+lsc_tile,hold_slack_ns,0.005765
 lsc_tile,period_ns,0.943
-lsc_tile,power_mw,4.47051
-lsc_tile,setup_slack_ns,0.039633
+lsc_tile,power_mw,4.69667
+lsc_tile,setup_slack_ns,0.042879
 lsc_tile,synth_cells,30272
 lsc_tile,timed_endpoints,44354
-lsc_tile,wire_length_um,169387
+lsc_tile,wire_length_um,169272
