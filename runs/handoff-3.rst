@@ -1,11 +1,12 @@
 Hand-off views of both levels
 =============================
 
-``make handoff`` (run ``handoff-2``, 2 threads, 114 s) wrote the integration
-views of ``lsc_tile`` and ``cuphea_lsc`` from the final databases in
-``build/`` of ``tile-route-4`` and ``top-route-48``, the layouts that
-``tile-signoff-5`` and ``top-signoff-4`` signed off, and read each one back.
-Every view read clean. A first run (``handoff-1``) on the layouts of
+``make handoff`` (run ``handoff-3``, 2 threads) wrote the integration views
+of ``lsc_tile`` and ``cuphea_lsc`` from the final databases in ``build/`` of
+``tile-route-3`` and ``top-route-49``, the layouts that ``tile-signoff-4``
+and ``top-signoff-3`` signed off, and read each one back. Every view read
+clean. A run on the layouts of a trial with more hold in the tile
+(``handoff-2``) read clean as well. A first run (``handoff-1``) on the layouts of
 ``tile-signoff-3`` and ``top-signoff-2`` found the plain netlists equal to
 those runs' ``final.v`` line for line, sorted, except where the top breaks
 the tables' port lists, and the broken copies of ``make handoff-bad`` failed
@@ -18,8 +19,8 @@ where they must.
    handoff bist: 4 TAP instructions, 7 registers and 8 fail bits, as the RTL gives them and the interface manual lists them
    handoff read-back, lsc_tile: PASS (12 views)
    handoff read-back, cuphea_lsc: PASS (15 views)
-   handoff read-back, cuphea_lsc, timing_func_SS: pass (... setup 31.4 ps, hold 28.4 ps)
-   handoff read-back, cuphea_lsc, timing_func_FF: pass (... setup 234.0 ps, hold 10.2 ps)
+   handoff read-back, cuphea_lsc, timing_func_SS: pass (... setup 50.1 ps, hold 27.0 ps)
+   handoff read-back, cuphea_lsc, timing_func_FF: pass (... setup 228.4 ps, hold 10.1 ps)
    handoff read-back, cuphea_lsc, gds: pass (... 157.788 by 795.736 um, 23 nm past the outline at most)
 
 Supply pins of the top
@@ -86,36 +87,36 @@ in the same way.
 
 Both sides are timed with the hand-off's func constraints, setup at SS and
 hold at FF. Requirements count from the clock edge at the clock port, and
-each figure is the worst of its port group. The figures of run ``handoff-2``
+each figure is the worst of its port group. The figures of run ``handoff-3``
 (``build/handoff/cuphea_lsc_ports.txt``, times in ps):
 
 .. code-block:: text
 
    group                figure                    corner     model    routed    diff  slack model  slack routed  worst port (routed)
-   lanes                input setup requirement   SS          58.3     60.0     -1.7         33.1          31.4  lane_size[5]
-   lanes                output delay, latest      SS         799.8    796.9      2.9        146.0         181.9  lane_ready[4]
-   L1 request           input setup requirement   SS           3.8      5.6     -1.8         34.3          33.0  l1_req_ready[0]
-   L1 request           output delay, latest      SS         830.9    828.2      2.7         70.0         125.3  l1_req_valid[1]
-   pending-table read   input setup requirement   SS         -83.2    -81.5     -1.7         83.8          82.2  pt_rd_id[3]
-   pending-table read   output delay, latest      SS         773.8    771.1      2.7         82.1         132.8  pt_rd_data_valid[1]
-   AHB-Lite             input setup requirement   SS         294.4    294.7     -0.3        166.8         166.6  ahb_haddr[4]
-   AHB-Lite             output delay, latest      SS         716.5    715.8      0.7        723.4         789.5  ahb_hrdata[17]
-   TAP                  input setup requirement   SS         221.0    222.5     -1.5      11683.6       11682.2  tap_tms
-   TAP                  output delay, latest      SS       10276.8  10273.8      3.0       1775.4        1783.9  tap_tdo
-   lanes                input hold requirement    FF         269.4    266.8      2.6         17.6          20.2  lane_addr[2115]
-   lanes                output delay, earliest    FF         404.3    402.4      1.9         69.2          87.0  lane_ready[7]
-   L1 request           input hold requirement    FF         266.2    263.2      3.0         27.0          28.6  l1_req_ready[1]
-   L1 request           output delay, earliest    FF         352.8    350.8      2.0         17.7          35.5  l1_req_bytes[248]
-   pending-table read   input hold requirement    FF         269.9    267.5      2.4         21.8          23.5  pt_rd_id[19]
-   pending-table read   output delay, earliest    FF         369.4    367.6      1.8         34.3          52.2  pt_rd_data[115]
-   AHB-Lite             input hold requirement    FF         253.6    253.5      0.1         10.8          10.8  ahb_hwdata[7]
-   AHB-Lite             output delay, earliest    FF         323.1    323.3     -0.2         16.0          49.9  ahb_hresp
-   TAP                  input hold requirement    FF          26.4     24.1      2.3         22.8          25.1  tap_tdi
-   TAP                  output delay, earliest    FF       10127.1  10124.5      2.6      10062.7       10063.1  tap_tdo_en
+   lanes                input setup requirement   SS          31.5     33.1     -1.6         58.8          57.2  lane_size[97]
+   lanes                output delay, latest      SS         774.8    772.0      2.8        172.0         207.8  lane_ready[0]
+   L1 request           input setup requirement   SS         -16.6    -14.9     -1.7         53.6          52.4  l1_req_ready[0]
+   L1 request           output delay, latest      SS         829.2    826.6      2.6         72.6          95.3  l1_req_valid[1]
+   pending-table read   input setup requirement   SS        -111.8   -110.2     -1.6        111.8         110.2  pt_rd_valid[0]
+   pending-table read   output delay, latest      SS         787.2    784.5      2.7         69.7          92.3  pt_rd_data_valid[1]
+   AHB-Lite             input setup requirement   SS         269.2    269.4     -0.2        175.4         175.2  ahb_haddr[2]
+   AHB-Lite             output delay, latest      SS         764.8    764.2      0.6        689.3         757.4  ahb_hrdata[6]
+   TAP                  input setup requirement   SS         196.8    198.1     -1.3      11677.4       11676.1  tap_tms
+   TAP                  output delay, latest      SS       10303.3  10300.6      2.7       1776.4        1784.4  tap_tdo_en
+   lanes                input hold requirement    FF         274.8    272.2      2.6         12.6          15.2  lane_addr[1227]
+   lanes                output delay, earliest    FF         402.4    400.6      1.8         66.9          78.5  lane_ready[5]
+   L1 request           input hold requirement    FF         267.6    265.0      2.6         23.2          25.4  l1_req_ready[0]
+   L1 request           output delay, earliest    FF         353.0    351.2      1.8         17.5          52.4  l1_req_bytes[64]
+   pending-table read   input hold requirement    FF         249.3    246.8      2.5         38.1          40.7  pt_rd_id[4]
+   pending-table read   output delay, earliest    FF         354.3    352.4      1.9         18.7          36.6  pt_rd_data[0]
+   AHB-Lite             input hold requirement    FF         260.1    259.9      0.2         11.9          12.0  ahb_hwdata[3]
+   AHB-Lite             output delay, earliest    FF         331.6    331.8     -0.2         15.0          52.3  ahb_hreadyout
+   TAP                  input hold requirement    FF          46.7     44.6      2.1         21.7          23.8  tap_tdi
+   TAP                  output delay, earliest    FF       10141.5  10139.1      2.4      10055.9       10056.4  tap_tdo
 
 No worst path of the table passes a pending-request table, so none of these
 figures rests on the tables' typical view. Every delay of the model lies
-within 3.0 ps of the routed top's. The output slacks differ by up to 55 ps,
+within 2.8 ps of the routed top's. The output slacks differ by up to 68 ps,
 because the routed top credits the clock path that a launching register
 shares with the budgets' reference register, and the model session has no
 such register.
@@ -131,9 +132,9 @@ Other findings
   the slave ignores, and ``l1_req_id[9]`` and ``[19]``, the constant high bit
   of each SM's tile number.
 - The read-back slacks use the flow's extraction rules and the stock
-  libraries. The tile's func setup at SS reads +35.3 ps there, the flow's
-  own figure, against +39.6 ps in sign-off's reading of the earlier layout
-  (``tile-signoff-3``); the difference between the two extractions was not
+  libraries. The tile's func setup at SS reads +35.7 ps there, the flow's
+  own figure, against +42.9 ps in sign-off's reading of the same layout
+  (``tile-signoff-4``); the difference between the two extractions was not
   traced.
 
 Not run
