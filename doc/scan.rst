@@ -306,7 +306,14 @@ counted but do not fail the test, because the top keeps the TAP's flops out.
 cell and wire delays. The router writes a delay file from the final netlist
 and its extracted parasitics at one corner (``SCAN_CORNER``, FF by default, or
 SS), and the simulation keeps the cell models' timing checks. A hold miss
-then loses a bit, and a failed timing check makes its flop unknown.
+then loses a bit. A failed timing check is written to the run's report and
+fails the test, but leaves its flop's value alone.
+
+``make block-scan-shift-timed`` shifts all 36 chains of the block with a delay
+file of the whole block at SS and at FF (``make block-delays``). The tester
+samples ``scan_out`` 1 ns ahead of the next rising edge's mean arrival at the
+registers and drives ``scan_in`` 1 ns after it, the scan ports' budgets. Both
+corners pass with no failed timing check (run ``timed-1``).
 
 ``make tile-scan-shift-bad`` proves that the test fails. ``scripts/scan_fault.py``
 writes a copy of the netlist into ``build/scan-tile-bad`` in which two flops of

@@ -25,3 +25,26 @@ flat-2,cuphea_lsc,1661429,flat timing of top-signoff-2 and tile-signoff-3: PASS 
 scan-2,cuphea_lsc,1661429,shift of all 36 chains on the final netlists: PASS,,,,,,,top-signoff-2.rst
 netsim-2,cuphea_lsc,1661429,bist table and workload runs on the final netlists: PASS (9 of 9),,,,,,,top-signoff-2.rst
 release-1,both,305fabe,make signoff on a clean clone: 17 steps passed; both levels SIGNOFF PASS with the record check; layouts equal to the signed-off ones,+31.4,0,+9.8,0,0,,top-signoff-2.rst
+clock-trials,both,4a12822,trials of the clock trunk and tile tree (wide and spaced wires; spans; BUFx24; inverters; tile tree settings; SLVT cells),,,,,,,clock-insertion.rst
+tile-route-3,lsc_tile,5325048,synthesis to GDS and views with the SLVT clock tree,+35.7 (flow),0,+6.5 (flow),0,0,30272 cells,clock-insertion.rst
+tile-whole-4,lsc_tile,5325048,whole sign-off of tile-route-3 (FAIL: record only; power 4.70 mW against 4.47),+42.9,0,+5.8,0,0,,top-signoff-3.rst
+tile-signoff-4,lsc_tile,5325048,whole sign-off with --record: SIGNOFF PASS,+42.9,0,+5.8,0,0,6008 um2 cells,top-signoff-3.rst
+top-route-44,cuphea_lsc,4a12822,SLVT trunk and tree with the strip at 184 ps (FAIL at the flow's shift hold: -4.2 ps),+58.4 (flow),0,-4.2 (flow),0,0,,clock-insertion.rst
+top-check-46,cuphea_lsc,fb8410b,sign-off slack electrical clocks ir of top-route-46 (FAIL: three scan input ports without a buffer),,,,0,,,clock-insertion.rst
+top-route-47,cuphea_lsc,6373f97 with 21662d3,synthesis to GDS with the SLVT tile and the scan input buffers held,+50.1 (flow),0,+10.1 (flow),0,0,17668 cells,top-signoff-3.rst
+top-signoff-3,cuphea_lsc,6373f97 with 21662d3,whole sign-off with --record: SIGNOFF PASS,+49.8,0,+9.5,0,0,4926 um2 cells,top-signoff-3.rst
+flat-3,cuphea_lsc,6373f97 with 21662d3,flat timing of top-signoff-3 and tile-signoff-4: PASS (insertion 514.0 ps; skew 79.7 ps),+38.4,0,+9.1,,,,clock-insertion.rst
+tile-route-4,lsc_tile,54cd39c,trial: the tile's repairs with 14 ps of hold in hand,+35.3 (flow),0,+12.2 (flow),0,0,,clock-insertion.rst
+tile-signoff-5,lsc_tile,54cd39c,whole sign-off of tile-route-4: SIGNOFF PASS (not kept),+41.9,0,+11.3,0,0,,clock-insertion.rst
+top-route-48,cuphea_lsc,54cd39c,trial: the top with the tile of tile-route-4,+39.3 (flow),0,+10.2 (flow),0,0,,clock-insertion.rst
+flat-4,cuphea_lsc,54cd39c,flat timing of the trial (setup fell to +16.3 ps at a lane input; not kept),+16.3,0,+10.2,,,,clock-insertion.rst
+handoff-2,both,54cd39c,make handoff on the trial's layouts: every view read back,,,,,,,handoff-3.rst
+top-route-49,cuphea_lsc,852b501,top-route-47 rebuilt after the trial: same DEF figures and reports,+50.1 (flow),0,+10.1 (flow),0,0,,top-signoff-3.rst
+tile-signoff-6,lsc_tile,852b501,whole sign-off of the rebuilt tile-route-3: SIGNOFF PASS with the record check,+42.9,0,+5.8,0,0,,top-signoff-3.rst
+top-signoff-5,cuphea_lsc,852b501,whole sign-off of top-route-49: SIGNOFF PASS with the record check (figures equal to top-signoff-3),+49.8,0,+9.5,0,0,,top-signoff-3.rst
+scan-3,cuphea_lsc,852b501,shift of all 36 chains on the final netlists: PASS,,,,,,,top-signoff-3.rst
+netsim-3,cuphea_lsc,852b501,bist table and workload runs on the final netlists: PASS (9 of 9),,,,,,,top-signoff-3.rst
+vt-3,both,852b501,SLVT share of the final netlists: tile 2.4% and top 5.0%,,,,,,,top-signoff-3.rst
+handoff-3,both,852b501,make handoff on the final layouts: every view read back,,,,,,,handoff-3.rst
+timed-1,cuphea_lsc,852b501,final netlists with routed delays at SS and FF: FILL_TIMED,,,,,,,timed-netlists-1.rst
+drc-whole-1,lsc_tile,3037dd5,the flow's DRC deck on the whole tile: no run finished (up to 64 min),,,,,,,drc-whole-1.rst

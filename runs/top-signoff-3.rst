@@ -59,4 +59,11 @@ which the interface manual leaves free, and 102 and 103 read a table whose
 data reaches no port. Sign-off's own rule would set the last two aside as
 reads that no output uses, but its proof did not finish on the top.
 
+After a trial with more hold in the tile (``runs/clock-insertion.rst``) the
+layouts were built again from commit 852b501 (``top-route-49``), and whole
+runs without ``--record`` judged them: ``tile-signoff-6`` (SIGNOFF PASS,
+record 19 of 19) and ``top-signoff-5`` (SIGNOFF PASS, record 20 of 20), so
+every recorded figure came out again. Their drop figures stand in the README:
+tile 0.22% on VDD and 0.19% on VSS, top 1.62% and 1.57%.
+
 What was not run: the whole-die DRC (``runs/drc-whole-1.rst``).

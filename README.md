@@ -13,8 +13,8 @@ tile `lsc_tile` is hardened once and placed eight times in the top
 <img src="runs/images/cuphea_lsc_routed.png" alt="Routed cuphea_lsc" height="720"> <img src="runs/images/lsc_tile_routed.png" alt="Routed lsc_tile" width="420">
 
 The routed block, 157.8 x 795.7 um, with the tiles in one column and the
-top's logic and tables in the strip east of it (run `top-route-42`), and the
-routed tile, 115.7 x 93.2 um (run `tile-route-2`).
+top's logic and tables in the strip east of it (run `top-route-47`), and the
+routed tile, 115.7 x 93.2 um (run `tile-route-3`).
 
 ## Targets and results
 
@@ -25,71 +25,88 @@ have only a typical view, so every figure that rests on them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps | tile +39.6 ps, top +31.4 ps, flat +38.6 ps | `tile-signoff-3`, `top-signoff-2`, `flat-2` |
-| hold at FF | 0 ps | tile +9.8 ps, top +9.8 ps, flat +9.6 ps | `tile-signoff-3`, `top-signoff-2`, `flat-2` |
-| clock insertion to any flop, 5% OCV | at most 600 ps | 592.6 ps (flat, SS, from the clk pin) | `flat-2` |
-| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 84.3 ps (flat, SS) | `flat-2` |
-| latency, pass to first request | at most 16 cycles | 13 cycles | `top-signoff-2` (bench `latency`) |
-| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | `top-signoff-2` (bench `stream`) |
-| L1 port use, workload | at least 99% | 100% | `top-signoff-2` (bench `workload`) |
-| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | `tile-signoff-3` |
-| top size | plan 16,000 cells, ceiling 32,000 | 17,443 cells synthesized; 259,580 cells in all levels | `top-signoff-2` |
-| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | `tile-route-2` (floorplan check) |
-| SLVT share | at most 28% of cells | tile 1.2%, top 4.7% (final netlists) | `tile-signoff-3`, `top-signoff-2` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.19%, top 1.47% on VDD, 1.55% on VSS (bumps on a 50 um checkerboard) | `tile-signoff-3`, `top-signoff-2` |
-| channels between tiles | at most 12 um | 6.21 um | `top-route-42` (floorplan check) |
-| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists | `scan-2` |
-| BIST on the final routed netlist | passes | bist, table and workload runs pass on all three seeds | `netsim-2` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (one exclusion with its reason) | `tile-signoff-3`, `top-signoff-2` |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 and 17; top 28 and 17 | `tile-signoff-3`, `top-signoff-2` |
-| DRC and LVS | clean | tile and top clean (DRC on the windows that sign-off drew: 36 of 120 and 256 of 1,280) | `tile-signoff-3`, `top-signoff-2` |
+| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | `tile-signoff-4`, `top-signoff-3`, `flat-3` |
+| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | `tile-signoff-4`, `top-signoff-3`, `flat-3` |
+| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | `flat-3` |
+| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | `flat-3` |
+| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 273 to 283 ps, tile 191 ps at its latest register (SS, nominal) | `top-route-47`, `tile-route-3` |
+| latency, pass to first request | at most 16 cycles | 13 cycles | `top-signoff-3` (bench `latency`) |
+| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | `top-signoff-3` (bench `stream`) |
+| L1 port use, workload | at least 99% | 100% | `top-signoff-3` (bench `workload`) |
+| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | `tile-signoff-4` |
+| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized; 259,844 synthesized in all levels | `top-signoff-3` |
+| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | `tile-signoff-4`, `top-signoff-3` |
+| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | `tile-route-3` (floorplan check) |
+| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | `vt-3` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | `tile-signoff-6`, `top-signoff-5` |
+| channels between tiles | at most 12 um | 6.21 um | `top-route-47` (floorplan check) |
+| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | `scan-3`, `timed-1` |
+| BIST on the final routed netlist | passes | bist, table and workload runs pass on all three seeds without delays; with routed delays FILL_TIMED_BIST | `netsim-3`, `timed-1` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (one exclusion with its reason) | `tile-signoff-4`, `top-signoff-3` |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 17 | `tile-signoff-4`, `top-signoff-3` |
+| DRC and LVS | clean | tile and top clean on the windows that sign-off drew (36 of 120 and 256 of 1,280); the whole-die deck did not finish on the tile | `tile-signoff-4`, `top-signoff-3`, `drc-whole-1` |
 
 ## State
 
-The figures come from the layouts of commit 1661429 and the runs that each
-row names; later commits change documents, checks and CI only. Both levels
-are signed off: the tile `lsc_tile` (SIGNOFF PASS, `tile-signoff-3`) and the
-block `cuphea_lsc` (SIGNOFF PASS, `top-signoff-2`), each with its figures in
-`runs/signoff.csv`. The RTL is frozen at commit b14bbbb; the last change, the
-tile's T1 register, came from the lane inputs' timing at the top (record
-`runs/top-signoff-1.rst`).
+The figures come from the layouts that commit 852b501 builds (runs
+`tile-route-3` and `top-route-47`, rebuilt byte for byte as `top-route-49`)
+and the runs that each row names; the commits after it change documents and
+checks only. Both levels are signed off: the tile `lsc_tile` (SIGNOFF PASS,
+`tile-signoff-4`) and the block `cuphea_lsc` (SIGNOFF PASS, `top-signoff-3`),
+each with its figures in `runs/signoff.csv`. The RTL is frozen at commit
+b14bbbb.
 
 Closed: the specification, the interface manual and the design review; the
 reference model, the RTL of both levels and the block testbench (eleven runs,
 mutants and coverage in CI); the constraints of every mode; both levels from
-synthesis to GDS with scan (36 chains), clock trees, grids fed at the bumps,
-routing and ECO repair on the routed database; the tile's views, one corner a
-session; a whole sign-off of each level; flat timing across the hierarchy;
-the scan shift of all 36 chains and the BIST, table and workload runs on the
-final netlists; the floorplan, channel, SLVT and four-state checks, each seen
-to fail on a bad input; `make signoff`, which rebuilt both levels from a
-clean clone of commit 305fabe to the same layouts and passed all 17 of its
-steps (run `release-1`); CI, which passes on a clean clone of commit fc4cd53
-(15 steps, about 13 minutes).
+synthesis to GDS with scan (36 chains), clock trees of SLVT cells, grids fed
+at the bumps, routing and ECO repair on the routed database; the tile's
+views, one corner a session; a whole sign-off of each level; flat timing
+across the hierarchy, with the insertion 86 ps inside its limit and the
+plan's clock shares met (`runs/clock-insertion.rst`); the scan shift of all
+36 chains and the BIST, table and workload runs on the final netlists, and
+the same with routed delays at SS and FF (`runs/timed-netlists-1.rst`); the
+four-state check on the RTL and on the synthesized netlists of both levels;
+the floorplan, channel and SLVT checks, each seen to fail on a bad input; the
+hand-off views of both levels, read back by the tools that use them
+(`make handoff`, `runs/handoff-2.rst`), and the integration notes
+([doc/integration.rst](doc/integration.rst)); CI, which passes on a clean clone of commit e64b391 (17 steps, about 14 minutes).
 
-Open, each with a row in `signoff/pending`: the tile's clock insertion (222 ps
-at its latest flop) and the trunk (312 to 321 ps to the tile pins) exceed the
-plan's shares of 210 and 300 ps, while the block's limits of 600 ps insertion
-and 100 ps skew are met at flat timing.
+Open:
+
+- DRC of the whole die: the flow's deck did not finish on the tile in four
+  runs of up to 64 minutes, and was not started on the top
+  (`runs/drc-whole-1.rst`). Sign-off's DRC of sampled windows passed.
+- The timed BIST and table runs pass the bench's checks at SS and FF, but one
+  setup check fails in each, at a snapshot register whose scan input comes
+  from the AHB-Lite side's lockup latch; the evidence points at the
+  unselected scan input, which is not proof (`runs/timed-netlists-1.rst`).
+- The goal of flat margins no worse than before the clock change is missed
+  by 0.2 ps of setup and 0.5 ps of hold (`flat-3` against `flat-2`); a trial
+  with more hold in hand inside the tile cost 22 ps of setup at the lane
+  inputs (`runs/clock-insertion.rst`).
+- Release 1.0: `signoff run --release` and `make signoff` with `make handoff`
+  from a clean clone have not been run on these layouts.
 
 Known weaknesses:
 
-- The DRC deck of sign-off runs on a sample of windows (256 of the top's
-  1,280, 36 of the tile's 120); the others were not checked.
-- The netlist simulations have no delays. They start every flop from a random
-  value, because the TAP has no reset pin and stays unknown in four-state gate
-  simulation; they are run from three seeds (bench) and one (shift).
-- The four-state check of the RTL is optimistic where an unknown state meets a
-  `case`: a copy of the RTL whose AHB state ignores `hresetn` still passes it.
-  Its bad case therefore breaks a valid bit instead.
-- The flat insertion has 7.4 ps of margin at SS; the top's own registers set
-  it.
-- Lane inputs are no longer the tightest paths, but the block's port budgets
-  count from a reference register with no common-path credit to the tile pins
-  (the top's first sign-off record).
-- Five mutant survivors at the top and three at the tile are not seen at the
-  ports by any stimulus the bench has found (`runs/top-signoff-2.rst`,
-  `runs/tile-signoff-2.rst`).
+- The netlist simulations without delays start every flop from a random
+  value, because the TAP has no reset pin and stays unknown in four-state
+  gate simulation; the four-state netlist check loads the TAP's four state
+  flops with each of their 16 values ahead of its reset for the same reason.
+- The four-state check of the RTL is optimistic where an unknown state meets
+  a `case`; the netlist check catches the unreset AHB state that the RTL
+  check passes.
+- The timing checks of the timed runs are reported, not turned into unknown
+  values, so that the synchronizers' first stages do not make the block
+  unknown; a hold miss from clock skew shows in the shift's comparison, not
+  in the checks.
+- The tile's sign-off hold of +5.8 ps is a lane input against the tile's port
+  budget; across the levels that input has +9.1 ps or more (`flat-3`).
+- Four mutant survivors at the top are equivalent at the ports: two change
+  only which tile is granted first after a reset or a reset shorter than its
+  minimum, and two add reads of a table whose data no port shows
+  (`runs/top-signoff-3.rst`).
 - The eight tile and table instances of the top are written out, not
   generated, which the duplicate finder reports.
 - LANES stays 8 against the plan's cell count (`runs/lanes-and-first-synthesis.rst`).
@@ -99,20 +116,25 @@ Known weaknesses:
 | command | does |
 |---|---|
 | `make ci` | the checks that CI runs, listed below; this is the project's test command |
-| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, then the project's own checks on the final netlists; about two hours at 8 cores |
+| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, then the project's own checks on the final netlists and layouts, the timed runs and the hand-off views; about three and a half hours at 8 cores |
 | `make tile-synth`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views`, `tile-signoff` | the tile's flow, stage by stage, and its sign-off |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top's flow and its sign-off, which needs the tile's sign-off first |
 | `make flat-timing`, `block-scan-shift`, `block-bist-netlist`, `tile-scan-shift` | flat timing across the hierarchy and the simulations on the final netlists |
 | `make flat-timing-bad`, `block-scan-shift-bad`, `block-bist-netlist-bad`, `tile-scan-shift-bad` | each of those checks seen to fail on a bad input |
 | `make tile-check-floorplan`, `top-check-floorplan`, `vt-share-final`, `fourstate` | floorplan rules, the SLVT share and the four-state check |
+| `make block-delays`, `block-scan-shift-timed`, `block-bist-timed` | delay files of the block at SS and FF from the final parasitics, and the shift and BIST runs with them |
+| `make block-delays-bad`, `block-scan-shift-timed-bad`, `block-bist-timed-bad`, `tile-scan-shift-timed-bad` | each timed run seen to fail on a bad input |
+| `make fourstate-netlist`, `fourstate-netlist-bad` | the four-state check on the synthesized netlists, and its bad case |
+| `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/`, each read back; broken copies seen to fail |
+| `make tile-drc`, `top-drc`, `drc-gcd`, `drc-bad` | the flow's DRC deck on a whole level, on the stock design, and on a bad layout |
 
 `make ci` runs the function checks of the top (`signoff run --only
 lock,design,bench,coverage,mutants`), the tile's flow through placement with
 its floorplan check, the equivalence of the placed tile with the RTL, the
 SLVT share, the tile's flow to its views and the top's synthesis, the scan
 shift through the routed tile's chains, `signoff run --early` on both
-levels, and the four-state check; each check of the project's own runs with
-its bad case. `.ci/run` calls it.
+levels, and the four-state check on the RTL and on the synthesized netlists;
+each check of the project's own runs with its bad case. `.ci/run` calls it.
 
 The project needs `signoff`, the sign-off command that judges every level,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator,
