@@ -10,16 +10,18 @@ interface manual (Interface), and its structure, clocks and budgets in the
 specification (Specification). This manual gives what the chip needs from
 them.
 
-The figures come from the layouts of commit 1661429, signed off as runs
-``tile-signoff-3`` and ``top-signoff-2``. Every figure names the run that
-made it. The runs are listed in ``runs/runs.csv``. SS is the slow corner,
-TT the typical and FF the fast one (see Timing views).
+The figures come from the final layouts, the tile of run ``tile-route-3``
+and the top of run ``top-route-47`` (rebuilt identically as
+``top-route-49``), signed off as runs ``tile-signoff-4`` and
+``top-signoff-3``. Every figure names the run that made it. The runs are
+listed in ``runs/runs.csv``. SS is the slow corner, TT the typical and FF
+the fast one (see Timing views).
 
 Outline
 -------
 
 The block's size follows from the tile's (Top-level layout, section
-Floorplan). The tile of run ``tile-route-2`` is 115.668 by 93.15 um, and the
+Floorplan). The tile of run ``tile-route-3`` is 115.668 by 93.15 um, and the
 tiles stand on a pitch of 99.36 um, the tile height and a channel of at
 least 5.4 um rounded up to the macro grid of 2.16 um.
 
@@ -52,19 +54,18 @@ least 5.4 um rounded up to the macro grid of 2.16 um.
      - 795.690
      - 4.32 + 7 x 99.36 + 93.15 + 2.7
 
-The outline is that of the final DEF of run ``top-route-42``, 125,550 um2
-(run ``top-signoff-2``). The block was laid out,
-timed and analysed for drop in R0 only. Signals use M2 to M7, and the
-block's supply mesh covers its whole area on M8 and M9 (Top-level layout,
-section Power grid).
+The outline is that of the final DEF of run ``top-route-47``, 125,550 um2
+(run ``top-signoff-3``). The block was laid out, timed and analysed for
+drop in R0 only. Signals use M2 to M7, and the block's supply mesh covers
+its whole area on M8 and M9 (Top-level layout, section Power grid).
 
 Pins
 ----
 
 Every signal pin lies on the west, east or south edge, and the north edge
 has none. The counts below were taken from the final DEF of run
-``top-route-42`` by the project's own script, which fails on a signal pin
-that touches no edge or two:
+``top-route-49``, the rebuild of ``top-route-47``, by the project's own
+script, which fails on a signal pin that touches no edge or two:
 
 .. code-block:: text
 
@@ -169,16 +170,17 @@ Clocks
 The core clock enters at ``clk``, 2.2 um from the southwest corner on M5. A
 trunk runs up the west strip to the middle of the column, and a balanced
 binary tree runs from there to the eight tile clock pins and the strip
-(Specification, section Clock tree). ``tck`` and ``hclk`` enter 88 and 108
-um from the same corner and have trees of their own.
+(Specification, section Clock tree). Every clock buffer and clock gate of
+both levels is SLVT. ``tck`` and ``hclk`` enter 88 and 108 um from the same
+corner and have trees of their own.
 
 Insertion counts from the ``clk`` pin to every register of both levels, with
 5% derates, and skew is taken across every register of the eight tiles after
 common path pessimism removal. The figures are those of flat timing in run
-``flat-2``, which times the final netlists and parasitics of both levels
+``flat-3``, which times the final netlists and parasitics of both levels
 together. They are the same in func, bist and shift.
 
-.. list-table:: Core clock, run ``flat-2``
+.. list-table:: Core clock, run ``flat-3``
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -187,27 +189,38 @@ together. They are the same in func, bist and shift.
      - FF
      - limit
    * - latest register
-     - 592.6 ps, top's ``pass_enable[4]``
-     - 391.0 ps, ``u_tile2``
+     - 514.0 ps, ``u_tile2/u_hold.record[1465]``
+     - 367.3 ps, ``u_tile2/u_hold.record[1465]``
      - 600 ps
    * - earliest register
-     - 480.9 ps, ``u_tile7``
-     - 313.0 ps, ``u_tile7``
+     - 409.0 ps, top's ``u_port1.out_data[61]``
+     - 280.3 ps, top's ``u_port1.head[114]``
      -
    * - skew across the tiles
-     - 84.3 ps
-     - 63.0 ps
+     - 79.7 ps
+     - 63.8 ps
      - 100 ps
    * - common path credit in the skew
-     - 23.6 ps
-     - 15.0 ps
+     - 20.4 ps
+     - 13.7 ps
      -
-   * - mean of the port registers
-     - 545.7 ps
-     - 350.8 ps
+   * - mean of the top's registers
+     - 453.5 ps
+     - 316.7 ps
+     -
+   * - reference register of the port budgets
+     - 462.5 ps, in ``u_tile6``
+     - 327.0 ps, in ``u_tile1``
      -
 
 Flat timing was not run at TT.
+
+The plan divides the insertion between the trunk, 300 ps from the ``clk``
+pin to a tile clock pin, and the tile, 210 ps from its pin to its latest
+register, both at SS without derates (Specification, section Clock tree).
+Both shares are met. The trunk reaches the tile pins at 273 to 283 ps (run
+``top-route-47``), and a tile's latest register lies 191 ps behind its pin
+(run ``tile-route-3``). The SLVT clock cells count in the block's SLVT share.
 
 Balance with the SM
 ~~~~~~~~~~~~~~~~~~~
@@ -220,7 +233,7 @@ arrival, at every corner that the chip signs off. Whatever the two arrivals
 differ by is taken from one side's budget. The same holds for the AHB-Lite
 master against ``hclk`` and for the TAP's driver against ``tck``.
 
-.. list-table:: Mean clock arrival at the port registers, run ``top-signoff-2``
+.. list-table:: Mean clock arrival at the port registers, run ``top-signoff-5``
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -231,24 +244,24 @@ master against ``hclk`` and for the TAP's driver against ``tck``.
      - FF
    * - ``clk``
      - ``lane_*``, ``l1_*``, ``pt_*``
-     - 545.7 ps
-     - 420.7 ps
-     - 350.8 ps
+     - 453.6 ps
+     - 363.3 ps
+     - 316.7 ps
    * - ``hclk``
      - ``ahb_*``
-     - 599.9 ps
-     - 432.3 ps
-     - 333.7 ps
+     - 513.3 ps
+     - 371.0 ps
+     - 287.7 ps
    * - ``tck``
      - ``tap_*``
-     - 180.3 ps
-     - 134.2 ps
-     - 108.7 ps
+     - 120.5 ps
+     - 90.5 ps
+     - 75.1 ps
 
-Inside the block, the 928 port registers of the core clock lie within 8.4 ps
-of their mean at SS (run ``top-signoff-2``). The block is timed with every
-input, clocks included, driven by ``BUFx4_ASAP7_75t_R`` and every output
-driving 4 fF.
+Inside the block, the 928 port registers of the core clock lie within
+15.8 ps of their mean at SS (run ``top-signoff-5``). The block is timed
+with every input, clocks included, driven by ``BUFx4_ASAP7_75t_R`` and every
+output driving 4 fF.
 
 Clock relations
 ~~~~~~~~~~~~~~~
@@ -313,7 +326,7 @@ Configuration).
 
 After a scan shift both ``rst_n`` and ``hresetn`` must be applied before
 functional use. Chain 32 holds the fabric domain's flops (Scan, section Top
-chains), 76 in the chain file of run ``top-route-42`` with the AHB-Lite
+chains), 76 in the chain file of run ``top-route-47`` with the AHB-Lite
 slave's state and ``CTRL`` among them, so a shift leaves them with shifted
 data just as it does the core's.
 
@@ -363,31 +376,33 @@ distribution above them are outside these figures.
      - run
    * - tile
      - VDD
-     - 0.18%, 1.26 mV
+     - 0.22%, 1.54 mV
      - 0.6%
-     - ``tile-signoff-3``
+     - ``tile-signoff-6``
    * - tile
      - VSS
-     - 0.19%, 1.35 mV
+     - 0.19%, 1.32 mV
      - 0.6%
-     - ``tile-signoff-3``
+     - ``tile-signoff-6``
    * - top
      - VDD
-     - 1.47%, 10.3 mV at table 5
+     - 1.62%, 11.3 mV at a clock buffer beside table 5
      - 1.8%
-     - ``top-signoff-2``
+     - ``top-signoff-5``
    * - top
      - VSS
-     - 1.55%, 10.9 mV at table 6
+     - 1.57%, 11.0 mV at table 6
      - 1.8%
-     - ``top-signoff-2``
+     - ``top-signoff-5``
 
-The worst drops of the two levels add up to 1.74% of the 2.4%.
+Run ``tile-signoff-6`` judged the same tile layout as ``tile-signoff-4``, and
+run ``top-signoff-5`` the same top layout as ``top-signoff-3``. The worst
+drops of the two levels add up to 1.84% of the 2.4%.
 
 Workload power
 ~~~~~~~~~~~~~~
 
-The block draws 105.9 mW on the workload (run ``top-signoff-2``). Sign-off
+The block draws 108.0 mW on the workload (run ``top-signoff-3``). Sign-off
 simulates the testbench's ``workload`` run on the final netlist and takes the
 activity of every pin from it. In that run all eight tiles are offered passes
 continuously, and both L1 ports carry a request in every cycle of the
@@ -396,7 +411,7 @@ extracted parasitics, ``clk`` at 943 ps, ``hclk`` at 2 ns and ``tck`` at
 20 ns, and is averaged over the whole run of 3,612 ns, reset and drain
 included. The simulation has no cell delays, so glitch power is left out.
 
-.. list-table:: Workload power, run ``top-signoff-2``
+.. list-table:: Workload power, run ``top-signoff-5``
    :header-rows: 1
    :widths: 40 15 45
 
@@ -404,11 +419,11 @@ included. The simulation has no cell delays, so glitch power is left out.
      - power
      - source
    * - top's own cells and clock tree
-     - 11.3 mW
+     - 11.6 mW
      - final netlist and parasitics
    * - eight tiles
-     - 35.8 mW
-     - 4.47 mW each, the tile's own run (``tile-signoff-3``)
+     - 37.6 mW
+     - 4.70 mW each, the tile's own run (``tile-signoff-6``)
    * - eight tables, Liberty
      - 46.8 mW
      - 5.85 mW each, from the kit's typical view
@@ -416,7 +431,7 @@ included. The simulation has no cell delays, so glitch power is left out.
      - 12.0 mW
      - 1.5 mW each, which the sign-off configuration adds to every table
    * - total
-     - 105.9 mW
+     - 108.0 mW
      -
 
 Timing views
@@ -445,8 +460,11 @@ same extraction.
 
 ``make handoff`` writes the views of each level into ``build/handoff/``,
 ``cuphea_lsc/`` for the block and ``lsc_tile/`` for the tile, from the final
-databases. The block's views are listed below, and the tile's have the same
-forms.
+databases, and reads each one back with the tool that uses it. Run
+``handoff-3`` wrote them from the final layouts, and every view of both
+levels read back clean. The block's views are listed below. The tile's have
+the same forms, with its supply pins on M6, obstructions on M1 to M6 and the
+func and shift modes only.
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +475,13 @@ forms.
      - contents
    * - layout
      - ``cuphea_lsc.gds``
-     - the final GDS. The tables are empty cells, see below.
+     - the final GDS, which reaches 23 nm past the outline at the south and
+       north. The tables are empty cells, see below.
    * - abstract
      - ``cuphea_lsc.lef``
-     - outline, pins on their edges, obstructions over the routing layers,
-       supply pins on M8 and M9 at the bump sites
+     - outline, signal pins on their edges, obstructions on M1 to M9 cut to
+       the outline, and one supply port at each of the 48 bump sites, made of
+       the M9 and M8 straps of the site's net under its 16 um pad
    * - netlist
      - ``cuphea_lsc.v``, ``cuphea_lsc_pg.v``
      - the final netlist, without and with supply pins
@@ -475,14 +495,33 @@ forms.
    * - constraints
      - ``cuphea_lsc_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - each mode's clocks, case analysis, budgets and exceptions, written
-       out so that they need no project script
+       out so that they need no project script. The driving cell is named
+       without its library, so the files read at any corner.
    * - test
-     - ``cuphea_lsc_scan.csv``, ``cuphea_lsc_bist.txt``
-     - the chains, and the BIST access through AHB-Lite and the TAP
+     - ``cuphea_lsc_scan.csv``, ``cuphea_lsc_scan_order.csv``,
+       ``cuphea_lsc_bist.txt``
+     - the chains with their ports, lengths, clocks and lockup latches, their
+       order flop by flop, and the BIST access through AHB-Lite and the TAP
 
 The timing model holds the func mode only. For shift and bist the chip
 times the block from its netlist, parasitics and constraints, as flat timing
-does.
+does. The model has no arc on 105 signal pins: the scan ports and
+``scan_en``, which the func constraints hold constant, the AHB-Lite inputs
+that the slave ignores, and ``l1_req_id[9]`` and ``l1_req_id[19]``, the
+constant high bit of each SM's tile number.
+
+The models' delay arcs are written at nominal delay, while their setup, hold
+and pulse-width checks carry the constraints' derates. An integrator must
+therefore apply the design-wide 5% derate to the models' delays in the
+chip's own session, as the block's flow does with the tile's model. With it,
+every port group's input requirements and output delays, latest at SS and
+earliest at FF, lie within 2.8 ps of the routed block's (run ``handoff-3``).
+Without it the outputs came out 37 to 41 ps early at SS and 20 to 24 ps late
+at FF (run ``handoff-2``, on the layouts of ``tile-route-4`` and
+``top-route-48``). The model's output slacks are up to 68 ps lower than the
+routed block's, because the routed block credits the clock path that a
+launching register shares with the budgets' reference register, and the
+model has no such register.
 
 Estimates
 ~~~~~~~~~
@@ -497,7 +536,8 @@ estimates:
   pending-table reads are registered on entry and their data leaves from a
   register near the east edge.
 - The workload power, of which the tables are 58.8 mW.
-- The static drop at the top, whose worst points lie at tables 5 and 6.
+- The static drop at the top, whose worst points lie at table 6 and beside
+  table 5.
 - The layout of the tables. The GDS holds them as empty cells, so DRC and
   LVS saw nothing inside them. The chip must take the memory's own layout
   and views in their place.
@@ -530,7 +570,7 @@ ports, and software starts the march test through AHB-Lite.
        request that rises
      - Interface, sections BIST and Test access port
 
-.. list-table:: Chains on the final netlists, run ``scan-2``
+.. list-table:: Chains of the final layouts, runs ``tile-route-3`` and ``top-route-47``
    :header-rows: 1
    :widths: 24 36 20 20
 
@@ -560,27 +600,30 @@ Not run and open
 
 - Flat timing ran at SS and FF only. At TT the block was timed by sign-off
   alone, with the tiles as their Liberty views.
-- The insertion at SS has 7.4 ps of margin to its 600 ps limit, and the
-  top's own registers set it (run ``flat-2``). The tile's share of the
-  clock budget (222 ps at its latest register against 210 ps, run
-  ``tile-route-2``) and the trunk's (312 to 321 ps against 300 ps, run
-  ``top-route-42``) are exceeded and stay open.
-- The port budgets count from a register of the strip, with no common path
-  credit to the tile pins, so the derates take part of the lane inputs'
-  setup and hold (Top-level constraints, section Tile clock pins before the
-  tree).
-- The DRC deck ran on a sample of windows, 256 of the top's 1,280 (run
-  ``top-signoff-2``) and 36 of the tile's 120 (run ``tile-signoff-3``). The
-  others were not checked.
+- The port budgets count from one reference register, which in the SLVT
+  layouts lies inside a tile (``u_tile6`` at SS, ``u_tile1`` at FF, run
+  ``flat-3``). A port path gets common path credit only for the clock
+  path that its register shares with that one, so the derates take part of
+  the lane inputs' setup and hold (Top-level constraints, section Tile clock
+  pins before the tree).
+- Sign-off's DRC ran on a sample of windows, 256 of the top's 1,280 (run
+  ``top-signoff-3``) and 36 of the tile's 120 (run ``tile-signoff-4``). The
+  flow's deck on the whole die did not finish on the tile in four runs of up
+  to 64 minutes and was not started on the top (run ``drc-whole-1``), so the
+  other windows were not checked.
 - The drop analysis is static, from ideal supplies at the bumps. Dynamic drop
   and current density were not analysed.
 - Power was computed at TT only, without glitch power, and averaged over a
   run that includes reset and drain. Leakage at SS and 100 C was not
   computed.
-- The simulations on the final netlists have no delays. The block's scan
-  shift has no timed run, so the scan paths across the tile boundary are
-  judged by sign-off's shift mode and flat timing alone. Capture cycles and
-  test patterns were not simulated (Scan, section Limits).
+- The block's 36-chain shift at 5 ns passes on the final netlists with the
+  routed delays at SS and at FF, with no failed timing check, when the tester
+  drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
+  and samples ``scan_out`` 1 ns before it (run ``timed-1``). The BIST and
+  table runs with delays pass the bench's checks, but one setup check fails
+  in each, at a snapshot register whose scan input comes from the AHB-Lite
+  side's lockup latch; that item is open. Capture cycles and test patterns
+  were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was
   not analysed.
 - The TAP has no reset pin, and in four-state gate simulation its state stays
@@ -588,6 +631,10 @@ Not run and open
   simulations therefore start every flop from a random value. A chip
   simulation of the block's netlist needs the same, or a known state loaded
   into the TAP's flops.
-- The hand-off views were not built for this manual, and the timing model
-  was not compared here with the routed block's own port timing.
+- No chip-level session read the views together. They were read back by the
+  router and KLayout only, the netlist with supplies was linked but not
+  compared by LVS, the block has no shift-mode timing model, and the TT
+  models were not compared with the routed block.
+- Release 1.0 was not run: neither ``signoff run --release`` nor
+  ``make signoff`` and ``make handoff`` from a clean clone on these layouts.
 - The tables' timing, power and drop are estimates (see Estimates).
