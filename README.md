@@ -65,12 +65,14 @@ views, one corner a session; a whole sign-off of each level; flat timing
 across the hierarchy, with the insertion 86 ps inside its limit and the
 plan's clock shares met (`runs/clock-insertion.rst`); the scan shift of all
 36 chains and the BIST, table and workload runs on the final netlists, and
-the same with routed delays at SS and FF (`runs/timed-netlists-1.rst`); the
+the shift of all 36 chains with routed delays at SS and FF
+(`runs/timed-netlists-1.rst`); the
 four-state check on the RTL and on the synthesized netlists of both levels;
 the floorplan, channel and SLVT checks, each seen to fail on a bad input; the
 hand-off views of both levels, read back by the tools that use them
-(`make handoff`, `runs/handoff-2.rst`), and the integration notes
-([doc/integration.rst](doc/integration.rst)); CI, which passes on a clean clone of commit e64b391 (17 steps, about 14 minutes).
+(`make handoff`, `runs/handoff-3.rst`), and the integration notes
+([doc/integration.rst](doc/integration.rst)); CI, which passes on a clean
+clone of commit e64b391 (17 steps, about 14 minutes).
 
 Open:
 
