@@ -46,5 +46,5 @@ scan-3,cuphea_lsc,852b501,shift of all 36 chains on the final netlists: PASS,,,,
 netsim-3,cuphea_lsc,852b501,bist table and workload runs on the final netlists: PASS (9 of 9),,,,,,,top-signoff-3.rst
 vt-3,both,852b501,SLVT share of the final netlists: tile 2.4% and top 5.0%,,,,,,,top-signoff-3.rst
 handoff-3,both,852b501,make handoff on the final layouts: every view read back,,,,,,,handoff-3.rst
-timed-1,cuphea_lsc,852b501,final netlists with routed delays at SS and FF: FILL_TIMED,,,,,,,timed-netlists-1.rst
+timed-1,cuphea_lsc,852b501,final netlists with routed delays at SS and FF: shift PASS (36 chains at both corners); table and BIST BENCH PASS but FAIL on timing checks at snapshot[26],,,,,,,timed-netlists-1.rst
 drc-whole-1,lsc_tile,3037dd5,the flow's DRC deck on the whole tile: no run finished (up to 64 min),,,,,,,drc-whole-1.rst

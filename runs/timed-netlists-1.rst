@@ -75,12 +75,12 @@ the run.
    * - table, FF
      - BENCH PASS
      - 1: setup at ``u_core_regs.snapshot[26]``, 2 ps short
-   * - BIST, SS
-     - FILL_BIST_SS
-     - FILL_BIST_SS_CHECKS
-   * - BIST, FF
-     - FILL_BIST_FF
-     - FILL_BIST_FF_CHECKS
+   * - BIST, SS (5,898 s)
+     - BENCH PASS
+     - 17, all at ``u_core_regs.snapshot[26]`` (14 setup, 3 hold)
+   * - BIST, FF (5,627 s)
+     - BENCH PASS
+     - 3, all setup at ``u_core_regs.snapshot[26]``
 
 The report names the check, not the pin. The flop's scan input comes from
 ``scan_lockup_32_0``, the lockup latch on ``hclk`` at the end of the AHB-Lite

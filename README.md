@@ -41,7 +41,7 @@ have only a typical view, so every figure that rests on them is an estimate.
 | static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | `tile-signoff-6`, `top-signoff-5` |
 | channels between tiles | at most 12 um | 6.21 um | `top-route-47` (floorplan check) |
 | scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | `scan-3`, `timed-1` |
-| BIST on the final routed netlist | passes | bist, table and workload runs pass on all three seeds without delays; with routed delays FILL_TIMED_BIST | `netsim-3`, `timed-1` |
+| BIST on the final routed netlist | passes | bist, table and workload runs pass on all three seeds without delays; with routed delays at SS and FF the BIST and table runs pass the bench, but each fails timing checks at one snapshot register (open, see State) | `netsim-3`, `timed-1` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (one exclusion with its reason) | `tile-signoff-4`, `top-signoff-3` |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 17 | `tile-signoff-4`, `top-signoff-3` |
 | DRC and LVS | clean | tile and top clean on the windows that sign-off drew (36 of 120 and 256 of 1,280); the whole-die deck did not finish on the tile | `tile-signoff-4`, `top-signoff-3`, `drc-whole-1` |
