@@ -620,8 +620,8 @@ Not run and open
   routed delays at SS and at FF, with no failed timing check, when the tester
   drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
   and samples ``scan_out`` 1 ns before it (run ``timed-1``). The BIST and
-  table runs with delays pass the bench's checks, but one setup check fails
-  in each, at a snapshot register whose scan input comes from the AHB-Lite
+  table runs with delays pass the bench's checks, but timing checks fail in
+  each, all at one snapshot register whose scan input comes from the AHB-Lite
   side's lockup latch; that item is open. Capture cycles and test patterns
   were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was

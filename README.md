@@ -79,10 +79,11 @@ Open:
 - DRC of the whole die: the flow's deck did not finish on the tile in four
   runs of up to 64 minutes, and was not started on the top
   (`runs/drc-whole-1.rst`). Sign-off's DRC of sampled windows passed.
-- The timed BIST and table runs pass the bench's checks at SS and FF, but one
-  setup check fails in each, at a snapshot register whose scan input comes
-  from the AHB-Lite side's lockup latch; the evidence points at the
-  unselected scan input, which is not proof (`runs/timed-netlists-1.rst`).
+- The timed BIST and table runs pass the bench's checks at SS and FF, but
+  timing checks fail in each (1 to 17), all at one snapshot register whose
+  scan input comes from the AHB-Lite side's lockup latch; the evidence points
+  at the unselected scan input, which is not proof
+  (`runs/timed-netlists-1.rst`).
 - The goal of flat margins no worse than before the clock change is missed
   by 0.2 ps of setup and 0.5 ps of hold (`flat-3` against `flat-2`); a trial
   with more hold in hand inside the tile cost 22 ps of setup at the lane
