@@ -134,7 +134,7 @@ BLOCK_SCAN_SIM = $(SCAN_SIM) -initreg random:$$SCAN_SEED
 # out, and SIM_CHECK_COLUMNS the report's columns of time, instance and check.
 SIM_SDF_APPLIED := '^annotated from (?P<file>\S+)$$'
 SIM_SDF_MISSED := '^$(SIM_EXE): warning: (?P<file>\S+): (?P<count>\d+) entries were not applied$$'
-SIM_CHECK_COLUMNS := t,instance,check
+SIM_CHECK_COLUMNS := t,instance,check,t_event
 SIM_SDF_OPTIONS = --sdf-applied $(SIM_SDF_APPLIED) --sdf-missed $(SIM_SDF_MISSED) --check-columns $(SIM_CHECK_COLUMNS)
 NETSIM_SIM_TIMED = $(SIM_EXE) sim -f $$NETSIM_FILES --top $$NETSIM_TOP $$NETSIM_PLUSARGS \
   --threads $(or $(NETSIM_THREADS),4) --seed $$NETSIM_SEED -initreg random:$$NETSIM_SEED -tchk_report $$NETSIM_CHECKS
