@@ -109,6 +109,7 @@ block_arrivals = $(BLOCK_DELAYS)/cuphea_lsc_$(1).arrivals
 block_values = $(if $(filter FF,$(1)),min,max)
 
 .PHONY: block-delays block-delays-bad block-bist-timed block-bist-timed-bad block-scan-shift-timed block-scan-shift-timed-bad \
+  block-bist-timed-watch-bad \
   $(addprefix block-bist-timed-,$(BLOCK_TIMED_CORNERS)) $(addprefix block-scan-shift-timed-,$(BLOCK_TIMED_CORNERS))
 
 block-delays: $(foreach corner,$(BLOCK_TIMED_CORNERS),$(call block_sdf,$(corner)))
@@ -159,7 +160,7 @@ BLOCK_BENCH_TIMED = $(PYTHON) scripts/netlist_bench.py --simulator '$(NETSIM_SIM
   --netlist $(BLOCK_TILE_NETLIST) --gates cuphea_lsc --gates lsc_tile \
   --source sim/fakeregfile_128x64.sv --source model/lsc_model_pkg.sv --source tb/lsc_tb.sv \
   --period $(BLOCK_TIMED_PERIOD) --macro-cell fakeregfile_128x64 --crossing $(BLOCK_CROSSINGS) \
-  $(SIM_SDF_OPTIONS) --timeout 10800
+  --watch-chains $(BLOCK_TIMED_TOP_CHAINS) $(SIM_SDF_OPTIONS) --timeout 10800
 block_leads = --lead clk=$$(awk '$$1 == "clk" { printf "%.4f", $(BLOCK_TIMED_PERIOD) - $$2 / 1000 }' $(call block_arrivals,$(1))) \
   --lead hclk=$$(awk '$$1 == "hclk" { printf "%.4f", $(BLOCK_FABRIC_PERIOD) - $$2 / 1000 }' $(call block_arrivals,$(1)))
 
@@ -199,6 +200,28 @@ block-bist-timed-bad: $(call block_sdf,FF)
 	  echo "all $$failures failures are reads of tile 0 wrong in bit 37's digit alone, as they must be"; \
 	else \
 	  echo "the late read data was not reported as expected (exit $$status, $$bit37 of $$failures failures in bit 37's digit)"; exit 1; \
+	fi
+
+# The snapshot register that follows the AHB-Lite side's lockup latch in chain
+# 32 sees its scan input change out of step with clk, and the kit's flop
+# model checks that input whatever the scan enable holds. The bench watches
+# such flops, and a check that a change of the scan input alone set off, with
+# the scan enable at 0, does not fail the run. With the data and scan input
+# pins named the other way round, the same run at SS must fail on that check.
+BLOCK_WATCH_BAD = $(BLOCK_TIMED_BUILD)-watch-bad
+
+block-bist-timed-watch-bad: NETSIM_THREADS = $(BLOCK_TIMED_THREADS)
+block-bist-timed-watch-bad: $(call block_sdf,SS)
+	rm -rf $(BLOCK_WATCH_BAD) && mkdir -p $(BLOCK_WATCH_BAD)
+	@output=$$($(BLOCK_BENCH_TIMED) --netlist $(BLOCK_TOP_NETLIST) --work $(BLOCK_WATCH_BAD) --watch-pins SI,D,SE \
+	  --sdf $(call block_sdf,SS) --delays max $(call block_leads,SS) --test table --seed $(BLOCK_TIMED_SEED)); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^run table seed $(BLOCK_TIMED_SEED): FAIL (delays: [1-9][0-9]* failed timing checks, BENCH PASS' \
+	  && echo "$$output" | grep -q '^    timing checks outside the crossings: .*snapshot\[26\]' \
+	  && ! echo "$$output" | grep -q 'on the unselected scan input'; then \
+	  echo "with the pins named the other way round, the snapshot register's checks fail the run, as they must"; \
+	else \
+	  echo "the checks on the watched flop were not counted as expected (exit $$status)"; exit 1; \
 	fi
 
 # scan shift with delays

@@ -11,7 +11,7 @@ SIGNOFF_STEPS = tile-final tile-views tile-signoff \
   flat-timing block-scan-shift block-bist-netlist tile-scan-shift \
   flat-timing-bad block-scan-shift-bad block-bist-netlist-bad \
   block-delays block-scan-shift-timed block-bist-timed \
-  block-delays-bad block-scan-shift-timed-bad block-bist-timed-bad \
+  block-delays-bad block-scan-shift-timed-bad block-bist-timed-bad block-bist-timed-watch-bad \
   tile-check-floorplan top-check-floorplan vt-share-final fourstate fourstate-bad \
   fourstate-netlist fourstate-netlist-bad handoff handoff-bad
 

@@ -61,10 +61,12 @@ def judge(sdf, output_lines, log_path, applied, missed, counts):
 
 
 def read_checks(path, columns, expected=None):
-    """Timing check failures from the simulator's report, less those on instances that match `expected`."""
+    """Timing check failures from the simulator's report, less those on instances that match `expected`, as
+    (time, instance, check, data event time or None)."""
     if not os.path.isfile(path):
         return None
-    time_column, instance_column, check_column = columns
+    time_column, instance_column, check_column = columns[:3]
+    event_column = columns[3] if len(columns) > 3 else None
     failures = []
     with open(path, errors="replace") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -74,17 +76,50 @@ def read_checks(path, columns, expected=None):
         for row in reader:
             if expected and re.search(expected, row[instance_column]):
                 continue
-            failures.append((float(row[time_column]), row[instance_column], row[check_column]))
+            event = float(row[event_column]) if event_column else None
+            failures.append((float(row[time_column]), row[instance_column], row[check_column], event))
     return failures
+
+
+def read_watch(path):
+    """Changes of the watched pins, {(instance, pin): [(time in ps, value)]}, from the bench shell's log."""
+    if not os.path.isfile(path):
+        return None
+    changes = {}
+    with open(path, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0].isdigit():
+                raise ValueError(f"{path}, line {number}: not time, instance, pin and value")
+            changes.setdefault((fields[1], fields[2]), []).append((int(fields[0]), fields[3]))
+    return changes
+
+
+def unselected_scan_input(failure, watched, changes, pins):
+    """True where a check on a watched flop fired on a change of its scan input alone, with its scan enable at 0.
+
+    The kit's flop model checks the scan input whatever the scan enable holds, but with the enable at 0 the
+    scan input cannot reach the flop, so such a check says nothing about the function."""
+    _, instance, _, event = failure
+    if event is None:
+        return False
+    name = next((item for item in watched if instance.endswith("." + item)), None)
+    if name is None:
+        return False
+    data, scan_input, scan_enable = pins
+    at_event = lambda pin: [value for time, value in changes.get((name, pin), []) if time == event]
+    before = [value for time, value in changes.get((name, scan_enable), []) if time <= event]
+    return bool(at_event(scan_input)) and not at_event(data) and not at_event(scan_enable) \
+        and bool(before) and before[-1] == "0"
 
 
 def summarize_checks(failures, shown=4):
     by_check = {}
-    for _, _, check in failures:
+    for _, _, check, _ in failures:
         by_check[check] = by_check.get(check, 0) + 1
-    instances = sorted({instance for _, instance, _ in failures})
+    instances = sorted({instance for _, instance, _, _ in failures})
     text = f"{len(failures)} failed timing checks on {len(instances)} instances"
     if failures:
         text += " (" + ", ".join(f"{count} {check}" for check, count in sorted(by_check.items())) + "; first " \
-            + ", ".join(f"{instance} {check} at {time:g} ps" for time, instance, check in sorted(failures)[:shown]) + ")"
+            + ", ".join(f"{instance} {check} at {time:g} ps" for time, instance, check, _ in sorted(failures, key=lambda failure: failure[:3])[:shown]) + ")"
     return text

@@ -2,6 +2,7 @@
 """Runs the block testbench on gate netlists with the kit's cell models and passes only on BENCH PASS."""
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -99,6 +100,20 @@ def write_shell(args, netlist_path, top, work):
     connections = ",\n".join(f"    .{name}({name + '_led' if name in leads else name})" for name in names)
     lines.append(f"  {routed} u_routed (\n{connections}\n  );")
     lines.append("")
+    if args.watch:
+        # each change of the watched flops' pins, in ps, for the judgement of their timing checks
+        lines.append("  reg [8*512-1:0] watch_name;")
+        lines.append("  integer watch_file;")
+        lines.append('  initial begin')
+        lines.append('    if (!$value$plusargs("watch=%s", watch_name)) watch_name = "watch.tsv";')
+        lines.append('    watch_file = $fopen(watch_name, "w");')
+        lines.append('  end')
+        for instance in args.watch:
+            for pin in args.watch_pins.split(","):
+                reference = f"u_routed.\\{instance} .{pin}"
+                lines.append(f'  always @({reference}) $fwrite(watch_file, "%0d\\t{instance}\\t{pin}\\t%b\\n", '
+                             f'$rtoi($realtime * 1000.0 + 0.5), {reference});')
+        lines.append("")
     if args.sdf:
         lines.append("  " + delay_annotation.annotation_call(os.path.abspath(args.sdf), "u_routed", args.delays,
                                                               "annotation.log"))
@@ -108,6 +123,25 @@ def write_shell(args, netlist_path, top, work):
     with open(shell, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return copy, shell
+
+
+def domain_entries(path):
+    """The flops of a chain description whose scan input comes from an element of another clock."""
+    if not os.path.isfile(path):
+        raise CannotRun(f"no chain description at {path}")
+    entries = []
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        missing = {"chain", "instance", "clock", "kind"} - set(reader.fieldnames or [])
+        if missing:
+            raise CannotRun(f"{path} has no column {', '.join(sorted(missing))}")
+        previous = None
+        for row in reader:
+            if previous and previous["chain"] == row["chain"] and previous["clock"] != row["clock"] \
+                    and row["kind"] == "cell":
+                entries.append(row["instance"].replace("\\", ""))
+            previous = row
+    return entries
 
 
 def run(args):
@@ -143,6 +177,8 @@ def run(args):
         parts = ", ".join(f"{count} {master}" for master, count in sorted(contents.items()) if master not in cells)
         print(f"{name}: {netlist_modules[name]}, {own:,} cells" + (f", {parts}" if parts else ""))
 
+    if args.watch:
+        print(f"watched flops: {', '.join(args.watch)}")
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     threshold_models = os.path.join(work, "threshold_models.v")
@@ -181,6 +217,11 @@ def run(args):
         log = os.path.join(work, f"{test}-{seed}.log")
         plusargs = f"+test={test} +seed={seed}" + (f" +period_ns={args.period:g}" if args.period else "")
         checks = os.path.join(work, f"{test}-{seed}-checks.tsv")
+        watch = os.path.join(work, f"{test}-{seed}-watch.tsv")
+        if args.watch:
+            plusargs += f" +watch={watch}"
+            if os.path.exists(watch):
+                os.remove(watch)
         annotation_log = os.path.join(work, "annotation.log")
         for path in (checks, annotation_log):
             if os.path.exists(path):
@@ -213,6 +254,23 @@ def run(args):
             except ValueError as reason:
                 found = None
                 print(f"    timing checks: {reason}")
+            if found and args.watch:
+                try:
+                    changes = delay_annotation.read_watch(watch)
+                except ValueError as reason:
+                    changes = None
+                    print(f"    watched pins: {reason}")
+                if changes is None:
+                    found = None
+                    print(f"    watched pins: no log {watch}")
+                else:
+                    unselected = [failure for failure in found if delay_annotation.unselected_scan_input(
+                        failure, args.watch, changes, args.watch_pins.split(","))]
+                    found = [failure for failure in found if failure not in unselected]
+                    for instance in sorted({failure[1] for failure in unselected}):
+                        count = sum(1 for failure in unselected if failure[1] == instance)
+                        print(f"    timing checks on the unselected scan input: {count} at {instance}, each at a "
+                              f"change of its scan input alone, with the scan enable at 0")
             if found is None:
                 annotated = (False, f"no timing check report {checks}")
             else:
@@ -270,9 +328,25 @@ def main():
                                              "with the groups file and count")
     parser.add_argument("--check-columns",
                         help="columns of time (ps), instance and check in the simulator's timing check report")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="flop inside the top module of --gates whose scan input comes from another clock domain; "
+                             "a failed check on it that its scan input alone set off, with the scan enable at 0, "
+                             "does not fail the run")
+    parser.add_argument("--watch-chains",
+                        help="chain description (chain, position, instance, clock, kind): every flop that follows "
+                             "an element of another clock is watched")
+    parser.add_argument("--watch-pins", default="D,SI,SE",
+                        help="data, scan input and scan enable pins of the watched flops")
     parser.add_argument("--crossing", help="pattern of the instances whose timing checks fail by design: "
                                            "the first stages of the synchronizers")
     args = parser.parse_args()
+    args.watch = [item.replace("\\", "") for item in args.watch]
+    if args.watch_chains:
+        try:
+            args.watch += domain_entries(args.watch_chains)
+        except CannotRun as reason:
+            print(f"netlist bench: FAIL (could not run: {reason})")
+            sys.exit(1)
 
     try:
         results = run(args)
