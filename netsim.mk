@@ -12,7 +12,7 @@ NETSIM_THREADS ?= 4
 
 # bench runs
 
-BLOCK_BENCH_RUNS ?= bist table workload
+BLOCK_BENCH_RUNS ?= bist bist_fault table workload
 BLOCK_BENCH_SEEDS ?= 1 2 3
 BLOCK_BENCH_BUILD = build/netsim-bench
 BLOCK_BENCH_BAD = build/netsim-bench-bad
@@ -153,7 +153,7 @@ block-delays-bad:
 # bench's edges. hclk runs at the bench's own 2 ns.
 BLOCK_TIMED_PERIOD ?= 0.943
 BLOCK_FABRIC_PERIOD = 2.0
-BLOCK_TIMED_RUNS ?= table bist
+BLOCK_TIMED_RUNS ?= table bist_fault bist
 BLOCK_TIMED_SEED ?= 1
 BLOCK_CROSSINGS = '\.stage1(\[[0-9]+\])?\$$_DFF_P_$$'
 BLOCK_BENCH_TIMED = $(PYTHON) scripts/netlist_bench.py --simulator '$(NETSIM_SIM_TIMED)' --models $(BLOCK_MODELS) \

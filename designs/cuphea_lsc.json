@@ -75,6 +75,7 @@
       "+test=reset_sweep",
       "+test=table",
       "+test=bist",
+      "+test=bist_fault",
       "+test=scan",
       "+test=refusal"
     ]

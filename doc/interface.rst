@@ -480,8 +480,12 @@ The block is idle when every ``CTRL.tile_enable`` bit in the core is 0, no
 tile holds a pass or a request, both L1 ports are empty, every table's entries
 are free and no pending-table read is in flight. While BIST runs,
 ``lane_ready``, the grants to the tiles and ``pt_rd_ready`` are low. A new run
-clears ``fail`` and ``table_fail``. The table contents after a run are
-unspecified, which no read can see, because every entry is free.
+clears ``fail`` and ``table_fail``. They read 0 in ``BIST_STATUS`` while
+``running`` is 1, except in the run's last core cycle, in which they take the
+run's result. One cycle later ``running`` falls and ``done`` rises. They keep
+the result until the next run starts or the core reset. The table contents
+after a run are unspecified, which no read can see, because every entry is
+free.
 
 Test access port
 ----------------

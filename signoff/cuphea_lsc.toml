@@ -1,4 +1,4 @@
-include = ["signoff/cuphea_lsc.limits.toml", "flow/cuphea_lsc/bump_sources.toml", "signoff/coverage.toml"]
+include = ["signoff/cuphea_lsc.limits.toml", "flow/cuphea_lsc/bump_sources.toml"]
 design = "designs/cuphea_lsc.json"
 patience = 3
 

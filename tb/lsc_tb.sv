@@ -3034,6 +3034,100 @@ module lsc_tb;
     check_status("end of the BIST run");
   endtask
 
+  // BIST with a faulty table, then a clean run after it
+
+  // Polls BIST_STATUS from a start until done. While running is 1 the result
+  // bits must read 0, so the result of a run before cannot show. Only the
+  // run's last cycle may show its result with running still 1, and reads are
+  // over 100 cycles apart, so such a read must be the last before done.
+  task automatic bist_status_poll(string what, output logic [31:0] status);
+    int polls;
+    int running_reads;
+    logic [31:0] early;
+    logic early_result;
+    polls = 0;
+    running_reads = 0;
+    early = '0;
+    early_result = 1'b0;
+    while (1) begin
+      ahb_read(REG_BIST_STATUS, status);
+      polls++;
+      if (status[0] === 1'b1) begin
+        running_reads++;
+        if (early_result)
+          fail($sformatf("%0s: BIST_STATUS read %08h while BIST ran, before its last cycle", what, early));
+        early_result = status[2] !== 1'b0 || status[15:8] !== 8'h00;
+        early = status;
+      end
+      if (running_reads > 0 && status[0] !== 1'b1) begin
+        if (early_result && {early[15:8], early[2]} !== {status[15:8], status[2]})
+          fail($sformatf("%0s: BIST_STATUS read %08h while BIST ran, which is not the result %08h", what, early, status));
+        break;
+      end
+      if (polls > 60) begin
+        fail($sformatf("%0s: no run ended in %0d reads of BIST_STATUS, %0d of them with running at 1", what, polls, running_reads));
+        break;
+      end
+      wait_ns($urandom_range(100, 200));
+    end
+    if (running_reads < 3)
+      fail($sformatf("%0s: only %0d reads of BIST_STATUS fell inside the run", what, running_reads));
+    note($sformatf("%0s: %0d reads of BIST_STATUS with running at 1", what, running_reads));
+  endtask
+
+  task automatic test_bist_fault();
+    int faulty_table;
+    int faulty_bit;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    logic [11:0] captured;
+    logic [11:0] expected_capture;
+    int prior;
+
+    start(8'h00);
+    ahb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS before any run");
+
+    // one bit of one table read wrong at every address
+    faulty_table = $urandom_range(0, TILES - 1);
+    faulty_bit = $urandom_range(0, 63);
+    lsc_table_fault_pkg::fault_kind = lsc_table_fault_pkg::fault_kind_t'($urandom_range(0, 2));
+    lsc_table_fault_pkg::fault_bit = faulty_bit;
+    lsc_table_fault_pkg::fault_table = faulty_table;
+    note($sformatf("table %0d reads bit %0d as %0s", faulty_table, faulty_bit, lsc_table_fault_pkg::fault_kind.name()));
+
+    prior = bist_windows;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    bist_status_poll("BIST with a faulty table", status);
+    expected_status = {16'd0, 8'd1 << faulty_table, 5'd0, 3'b110};
+    if (status !== expected_status)
+      fail($sformatf("BIST with table %0d faulty: BIST_STATUS reads %08h at the end, expected %08h",
+                     faulty_table, status, expected_status));
+    cycles(4);
+    if (bist_windows != prior + 1)
+      fail($sformatf("BIST with a faulty table: %0d runs seen, expected one", bist_windows - prior));
+    tap_bist(1'b0, captured);
+    expected_capture = {8'd1 << faulty_table, 4'b1100};
+    if (captured !== expected_capture)
+      fail($sformatf("BIST with table %0d faulty: the TAP's BIST register captured %03h, expected %03h",
+                     faulty_table, captured, expected_capture));
+    ahb_expect(REG_BIST_STATUS, expected_status, '1, "BIST_STATUS kept after a failed run");
+
+    // the table mended: the next run must clear the failure
+    lsc_table_fault_pkg::fault_table = -1;
+    prior = bist_windows;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    bist_status_poll("BIST after a failed run", status);
+    if (status !== 32'h0000_0002)
+      fail($sformatf("BIST after a failed run: BIST_STATUS reads %08h at the end, expected 00000002", status));
+    cycles(4);
+    if (bist_windows != prior + 1)
+      fail($sformatf("BIST after a failed run: %0d runs seen, expected one", bist_windows - prior));
+    tap_bist(1'b0, captured);
+    if (captured !== 12'h004)
+      fail($sformatf("BIST after a failed run: the TAP's BIST register captured %03h, expected 004", captured));
+    check_status("end of the BIST run with a faulty table");
+  endtask
+
   // scan shifts into a busy block, each followed by a reset of both domains
   task automatic test_scan();
     longint passes_before;
@@ -3353,12 +3447,12 @@ module lsc_tb;
   task automatic run_test();
     $display("note: run %0s, core period %0.3f ns, phases %0.3f %0.3f %0.3f ns", test_name, period_ns,
              core_phase_ns, fabric_phase_ns, tck_phase_ns);
-    bist_allowed = test_name inside {"resets", "reset_sweep", "bist", "refusal"};
+    bist_allowed = test_name inside {"resets", "reset_sweep", "bist", "bist_fault", "refusal"};
     case (test_name)
       "reset_sweep": watchdog_ns = 150000.0;
       "stream": watchdog_ns = 250000.0;
       "bist": watchdog_ns = 200000.0;
-      "resets", "scan", "refusal": watchdog_ns = 40000.0;
+      "resets", "scan", "refusal", "bist_fault": watchdog_ns = 40000.0;
       default: watchdog_ns = 20000.0;
     endcase
     case (test_name)
@@ -3371,6 +3465,7 @@ module lsc_tb;
       "reset_sweep": test_reset_sweep();
       "table": test_table();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "scan": test_scan();
       "refusal": test_refusal();
       default: fail($sformatf("unknown run %0s", test_name));
