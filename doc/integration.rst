@@ -13,8 +13,10 @@ them.
 The figures come from the final layouts, the tile of run ``tile-route-3``
 and the top of run ``top-route-47`` (rebuilt identically as
 ``top-route-49``), signed off as runs ``tile-signoff-4`` and
-``top-signoff-3``. Every figure names the run that made it. The runs are
-listed in ``runs/runs.csv``. SS is the slow corner, TT the typical and FF
+``top-signoff-3``. Release 1.0 (commit e352be0, run ``release-1``) rebuilt
+both layouts byte for byte from a clean clone, signed both levels off with
+the release bars and gave the same figures again. Every figure names the run
+that made it. The runs are listed in ``runs/runs.csv``. SS is the slow corner, TT the typical and FF
 the fast one (see Timing views).
 
 Outline
@@ -606,11 +608,11 @@ Not run and open
   path that its register shares with that one, so the derates take part of
   the lane inputs' setup and hold (Top-level constraints, section Tile clock
   pins before the tree).
-- Sign-off's DRC ran on a sample of windows, 256 of the top's 1,280 (run
-  ``top-signoff-3``) and 36 of the tile's 120 (run ``tile-signoff-4``). The
-  flow's deck on the whole die did not finish on the tile in four runs of up
-  to 64 minutes and was not started on the top (run ``drc-whole-1``), so the
-  other windows were not checked.
+- Sign-off's DRC ran on a sample of windows, 256 of the top's 1,280 and 36
+  of the tile's 120 (run ``release-1``). The flow's deck on the whole die did
+  not finish on the tile in six runs of up to two hours and was not started
+  on the top (runs ``drc-whole-1``, ``drc-2`` and ``drc-3``), so the other
+  windows were not checked.
 - The drop analysis is static, from ideal supplies at the bumps. Dynamic drop
   and current density were not analysed.
 - Power was computed at TT only, without glitch power, and averaged over a
@@ -619,11 +621,13 @@ Not run and open
 - The block's 36-chain shift at 5 ns passes on the final netlists with the
   routed delays at SS and at FF, with no failed timing check, when the tester
   drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
-  and samples ``scan_out`` 1 ns before it (run ``timed-1``). The BIST and
-  table runs with delays pass the bench's checks, but timing checks fail in
-  each, all at one snapshot register whose scan input comes from the AHB-Lite
-  side's lockup latch; that item is open. Capture cycles and test patterns
-  were not simulated (Scan, section Limits).
+  and samples ``scan_out`` 1 ns before it. The BIST and table runs with
+  delays pass at both corners (run ``release-1``). Their only failed timing
+  checks outside the synchronizers are at the snapshot register that follows
+  the AHB-Lite side's lockup latch in chain 32, each set off by a change of
+  its scan input alone with the scan enable at 0, which the runs show from a
+  log of that flop's pins (``runs/timed-netlists-2.rst``). Capture cycles and
+  test patterns were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was
   not analysed.
 - The TAP has no reset pin, and in four-state gate simulation its state stays
@@ -635,6 +639,4 @@ Not run and open
   router and KLayout only, the netlist with supplies was linked but not
   compared by LVS, the block has no shift-mode timing model, and the TT
   models were not compared with the routed block.
-- Release 1.0 was not run: neither ``signoff run --release`` nor
-  ``make signoff`` and ``make handoff`` from a clean clone on these layouts.
 - The tables' timing, power and drop are estimates (see Estimates).

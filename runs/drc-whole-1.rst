@@ -24,8 +24,9 @@ itself, so five rules never run.
 The tile
 --------
 
-No run of the tile finished. Each was stopped by hand (run ``drc-whole-1``,
-4 threads, beside other runs):
+No run of the tile finished. Each was stopped by hand or by its time limit,
+beside other runs: four in run ``drc-whole-1`` at 4 threads, and runs
+``drc-2`` and ``drc-3``.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,22 @@ No run of the tile finished. Each was stopped by hand (run ``drc-whole-1``,
      - 23 min
      - 4.0 GB
      - V2.M2.EN.1
+   * - tiles of 20 um with 2 um borders, 5 threads, ACTIVE.LUP.1 left out (``drc-2``)
+     - 52 min
+     - 2.6 GB
+     - WELL.GATE.EX.2, 37 min on that one step
+   * - deep, from M2.W.1 on, 5 threads (``drc-3``)
+     - 2 h (the run's time limit)
+     - 4.9 GB
+     - V1.AUX.1, 24 of the 151 rules from M2.W.1 on
+
+The fifth run (``drc-2``, ``make tile-drc DRC_TILES="20 2" DRC_THREADS=5``)
+tried small tiles, so that five threads share the work. Its memory stayed
+low, but the well and gate steps were no faster than in deep mode, and it
+was stopped by hand before the first third of the deck. The sixth
+(``drc-3``) left out every rule ahead of the metal, as the fourth had, and
+ran at 5 threads into the two-hour limit. The deck's deep mode kept one
+thread busy on most steps, and it was still in the M3 and V1 rules.
 
 Every step that touches the cells' own layers (well, active, gate, V0, M1
 and V1) takes 11 minutes or more on the tile in deep mode. The top holds

@@ -48,3 +48,10 @@ vt-3,both,852b501,SLVT share of the final netlists: tile 2.4% and top 5.0%,,,,,,
 handoff-3,both,852b501,make handoff on the final layouts: every view read back,,,,,,,handoff-3.rst
 timed-1,cuphea_lsc,852b501,final netlists with routed delays at SS and FF: shift PASS (36 chains at both corners); table and BIST BENCH PASS but FAIL on timing checks at snapshot[26],,,,,,,timed-netlists-1.rst
 drc-whole-1,lsc_tile,3037dd5,the flow's DRC deck on the whole tile: no run finished (up to 64 min),,,,,,,drc-whole-1.rst
+watch-1,cuphea_lsc,e352be0,timed table runs at SS and FF with the snapshot register watched: PASS at both; each failed check set off by its scan input alone with the scan enable at 0,,,,,,,timed-netlists-2.rst
+drc-2,lsc_tile,e352be0,the flow's DRC deck on the whole tile in tiles of 20 um at 5 threads: stopped after 52 min at WELL.GATE.EX.2,,,,,,,drc-whole-1.rst
+release-1,both,e352be0,make signoff SIGNOFF_OPTIONS=--release from a clean clone: 28 of 28 steps pass; SIGNOFF PASS at both levels with the release bars; layouts equal byte for byte to tile-route-3 and top-route-47,+42.9 tile / +49.8 top / +38.4 flat,0,+5.8 tile / +9.5 top / +9.1 flat,0,0,10774 / 125550,release-1.rst
+watch-2,cuphea_lsc,b61aace,timed bist_fault run at SS and FF: PASS at both,,,,,,,timed-netlists-2.rst
+post-bench-1,both,b61aace,signoff --only bench coverage gatesim mutants (top) and bench (tile) after the bist_fault run: PASS; top mutants 29 and 17,,,,,,,release-1.rst
+post-model-1,cuphea_lsc,b61aace,signoff --only lock design macros rtl equiv crossings structure with the table model that takes a fault: PASS,,,,,,,release-1.rst
+drc-3,lsc_tile,e352be0,the flow's DRC deck on the whole tile from M2.W.1 on in deep mode at 5 threads: stopped by its 2 h limit at V1.AUX.1 (24 of 151 rules),,,,,,,drc-whole-1.rst

@@ -98,3 +98,10 @@ Not run
 -------
 
 The workload run with delays, and any seed but 1.
+
+Later runs
+----------
+
+Runs ``watch-1`` and ``release-1`` tied every one of these failed checks to a
+change of the snapshot register's scan input alone, with the scan enable at
+0, and the item is closed (``runs/timed-netlists-2.rst``).
