@@ -90,8 +90,8 @@ runs with routed delays at SS and FF (`runs/timed-netlists-1.rst`,
 synthesized netlists of both levels; the floorplan, channel and SLVT checks,
 each seen to fail on a bad input; the hand-off views of both levels, read
 back by the tools that use them, and the integration notes
-([doc/integration.rst](doc/integration.rst)); CI, which passes on a clean
-clone of e352be0 (17 steps, about 14 minutes).
+([doc/integration.rst](doc/integration.rst)); CI, which passes on clean
+clones of e352be0 and 43cc508 (17 steps, about 14 minutes each).
 
 Open:
 
