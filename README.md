@@ -91,7 +91,8 @@ synthesized netlists of both levels; the floorplan, channel and SLVT checks,
 each seen to fail on a bad input; the hand-off views of both levels, read
 back by the tools that use them, and the integration notes
 ([doc/integration.rst](doc/integration.rst)); CI, which passes on clean
-clones of e352be0 and 43cc508 (17 steps, about 14 minutes each).
+clones of e352be0 and 43cc508 (17 steps, none failed, about 11 minutes of
+steps for 43cc508).
 
 Open:
 
