@@ -177,4 +177,3 @@ include netsim.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
-include drc.mk

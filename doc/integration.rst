@@ -608,11 +608,10 @@ Not run and open
   path that its register shares with that one, so the derates take part of
   the lane inputs' setup and hold (Top-level constraints, section Tile clock
   pins before the tree).
-- Sign-off's DRC ran on a sample of windows, 256 of the top's 1,280 and 36
-  of the tile's 120 (run ``release-1``). The flow's deck on the whole die did
-  not finish on the tile in six runs of up to two hours and was not started
-  on the top (runs ``drc-whole-1``, ``drc-2`` and ``drc-3``), so the other
-  windows were not checked.
+- Sign-off's DRC ran the flow's deck on the windows of 10 um that it
+  chooses, 36 of the tile's 120 and 256 of the top's 1,280 (run
+  ``release-1``). The other windows were not checked. LVS covered the whole
+  GDS of both levels.
 - The drop analysis is static, from ideal supplies at the bumps. Dynamic drop
   and current density were not analysed.
 - Power was computed at TT only, without glitch power, and averaged over a

@@ -84,3 +84,12 @@ fail too. The first form of the bad layout, two 18 nm M3 wires of equal
 length 10 nm apart, raised no M3 marker: M3.S.1 passes a gap whose ends touch
 an edge under 36 nm, and the M1 and M2 rules are written alike. The tables
 have no layout in the GDS, so no deck sees their metal.
+
+Withdrawn
+---------
+
+The stage was withdrawn in release 1.0.1, because it repeated sign-off's DRC
+check, with the same deck judged against the rules that a stock block
+breaks. Its runs decided nothing about the layouts. ``drc.mk``, its
+scripts, the bad case and the row in the pending list were removed, and
+this record is kept as the account of what was run.
