@@ -178,5 +178,86 @@ each row, and the state column says whether it has run on the current design.
        after the mean of the top's registers at SS; setup +38.4 ps and hold
        +9.1 ps across the levels (``flat-3``)
 
+A review of the Revision B ECO plan, by a reviewer who had only the statement
+of work, the change request and the plan, added the rows E1 to E7. Each was
+fixed in the ECO script or the plan before the ECO's database was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - the released registers' names hold escaped bus bits
+       (``status\[7\]``), and a lookup that writes the name one way only
+       stops the script or misses the register
+     - high
+     - one lookup that tries the name as written and escaped; every lookup
+       that fails stops the script
+     - the ECO run itself; sign-off's equivalence of the final netlist with
+       the patched synthesis
+     - passes
+   * - E2
+     - the chain search skipped chain registers that it could not find, so
+       a new register could join a distant chain register and its clock
+       leaf without a message
+     - medium
+     - a chain row whose register is not found stops the script
+     - the ECO run; the shift simulation of all 36 chains on revision B's
+       final netlist, without and with delays
+     - passes in the ECO run
+   * - E3
+     - the long new wires (SM 1's event to the strip stage, about 250 um)
+       reach 640 to 1,120 ps of slew at SS against the kit's 320 ps when
+       unbuffered, and a repair over the whole block may change released
+       cells
+     - medium
+     - the platform's wire RC is read, released cells and nets are held
+       while the router's electrical repair buffers the new nets, after a
+       first legalization, with 30% slew margin and 120 um of wire at most
+     - sign-off's electrical check on revision B
+     - passes in the flow's final report
+   * - E4
+     - the rewritten chain file numbered every row, where the released file
+       gives a lockup latch the position of the register after it, so
+       positions after a lockup were off by one
+     - medium
+     - positions count registers, and a lockup takes the next register's
+       position
+     - the shift simulation of all 36 chains on revision B's final netlist,
+       which reads the chain file
+     - passes in the ECO run
+   * - E5
+     - the count of moved released cells compared placement states that the
+       script had just restored, so it was 0 by construction
+     - low
+     - every released cell's place is compared before and after, and the
+       script stops if one moved
+     - the ECO run; sign-off's frozen check (placement) and its goal
+       ``cells_moved`` of at most 0
+     - passes
+   * - E6
+     - the plan named only ``cmd_mask[7]`` as a new path between clocks,
+       but ``cmd_reg`` and ``cmd_write`` now also feed ``status_clear[7]``
+       and ``snapshot[7]``
+     - low
+     - the plan lists all three; they are held from request to acknowledge,
+       timed by the 943 ps bound between the clocks and named in sign-off's
+       crossing entry for the command registers
+     - sign-off's crossings and timing checks on revision B
+     - passes in the flow's final report
+   * - E7
+     - the plan's "fourth edge after its cycle" read as ``e+4``, while the
+       interface manual and the RTL give ``e+3``
+     - low
+     - the plan gives ``e+3`` and cites the interface manual
+     - bench run ``table_full``
+     - passes on the patched RTL
+
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.

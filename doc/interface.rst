@@ -3,7 +3,9 @@ Interface
 
 This manual defines what cuphea-lsc shows at its ports and registers. It is
 complete enough to verify the block from, and it is the reference that the
-model in ``model/`` follows. Times are in core clock cycles unless a unit is
+model in ``model/`` follows. It covers revision A (release 1.0) and
+revision B, which differ only in ``STATUS`` bit 7 and in the values of ``ID``
+and ``IDCODE``. Times are in core clock cycles unless a unit is
 given. A transfer on a valid/ready interface happens on a rising edge of the
 interface's clock at which valid and ready are both high. The cycle that ends
 with that edge is the transfer's cycle.
@@ -291,6 +293,24 @@ is outstanding from its request's L1 transfer until the read that frees it.
 A tile whose table has no free entry sends no request until a read frees one,
 and then holds its passes, so its ``lane_ready`` falls.
 
+An entry is taken on the edge that grants its tile's request to the SM's port,
+which comes before the request's L1 transfer. It is free again from the second
+edge after the edge that takes the read that frees it, so after a read taken
+on edge ``n`` the tile has a free entry in the cycle that follows edge ``n+2``.
+A table can therefore be full while up to two of its tile's granted requests
+still wait in the SM's L1 queue, with 126 of its IDs seen on the L1 port. In
+revision B,
+``STATUS.table_full`` is set by every core cycle in which a tile holds a
+request while its table has no free entry. A cycle with this condition that
+ends on edge ``e`` sets the bit on edge ``e+3``. A read of a free entry taken
+on edge ``n`` is checked in the cycle that ends on edge ``n+1`` and sets
+``pt_free_read`` on edge ``n+4``, with the same delay, so a ``STATUS`` read
+sees ``table_full`` on the same terms as the other bits. A tile that waits
+only for room in the SM's L1 queue or for the SM's grant, with a free entry in
+its table, does not set the bit. A BIST run never sets it, because a run
+starts with every entry free and no grant or read changes the free lists while
+it runs.
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -369,7 +389,7 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
      - ``ID``
      - RO
      - fabric
-     - ``0x4C534301``
+     - ``0x4C534301`` in revision A and ``0x4C534302`` in revision B
    * - 0x004
      - ``CTRL``
      - RW
@@ -379,7 +399,7 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
      - ``STATUS``
      - RO, W1C
      - core
-     - sticky error bits, listed below; reset 0
+     - sticky status bits, listed below; reset 0
    * - 0x00C
      - ``BIST_CTRL``
      - WO
@@ -430,6 +450,13 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
    * - 6
      - ``bist_ignored``
      - a BIST start while BIST runs
+   * - 7
+     - ``table_full``
+     - a core cycle in which a tile holds a request while its table has no
+       free entry (section Requests), in revision B
+
+Bit 7 exists in revision B only. In revision A it reads 0 and writes to it
+are ignored.
 
 Writing 1 to a ``STATUS`` bit clears it. A bit set in the same core cycle as
 its clear stays set. A counter write clears the counter. A request taken in
@@ -506,7 +533,8 @@ Test-Logic-Reset selects ``IDCODE``. The instruction register captures
    * - ``IDCODE``
      - 0001
      - 32
-     - ``0x1C5A0001``
+     - ``0x1C5A0001`` in revision A and ``0x2C5A0001`` in revision B, whose
+       version field (bits 31 to 28) is 2
    * - ``BIST``
      - 0010
      - 12

@@ -152,7 +152,7 @@ pending-table port check the bitmap, read the table and free the entry, with
 a fixed latency of four cycles.
 
 The AHB-Lite slave and its registers run on the fabric clock. Counters and
-sticky error bits are kept on the core clock, where their events happen, and
+sticky status bits are kept on the core clock, where their events happen, and
 are read through a snapshot with a synchronized request and acknowledge.
 Configuration crosses into the core the same way and is sent again when the
 core reset ends. The fabric side synchronizes the core's reset state and ends
@@ -408,3 +408,47 @@ fabric side to see the core's reset through its own synchronizer (2 fabric
 cycles, 4.3 core cycles). The ``hresetn`` length covers the two-flop
 synchronizers of every acknowledge that the fabric side waits for. What a reset of one domain alone does is defined in the interface manual
 (Interface, section Resets).
+
+Revision B
+----------
+
+Revision B adds the sticky ``STATUS`` bit 7 ``table_full``, which is set
+while a tile holds a request and its table has no free entry, and changes
+``ID`` to ``0x4C534302`` and ``IDCODE`` to ``0x2C5A0001`` (Interface, sections
+Requests, AHB-Lite registers and Test access port). The ports, the other
+registers, the latency, the throughput, the modes and the tile are those of
+release 1.0.
+
+Each SM port registers in every cycle whether one of its four tiles holds a
+request while that tile's free list has no registered next entry. The event passes the strip stage and
+the core registers' event register like the ports' read-error events, and the
+two SMs are ORed into the status bit. The fabric side's clear mask grows to
+bits 7 to 0. The revision adds nine registers, all in the top, and none for
+the new ``ID`` and ``IDCODE`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - place
+     - registers
+     - count
+   * - SM ports
+     - the table-full event, one per SM
+     - 2
+   * - strip
+     - the event's stage, one per SM
+     - 2
+   * - core registers
+     - the event register, one per SM
+     - 2
+   * - core registers
+     - ``STATUS`` bit 7 and its clear
+     - 2
+   * - AHB-Lite side, fabric clock
+     - bit 7 of the clear mask
+     - 1
+
+Revision B is built as an ECO on the routed top of release 1.0, so the tile,
+the pending-request tables, the clock trunk and the floorplan stay those of
+release 1.0. The change is planned in the Revision B ECO plan.
