@@ -177,3 +177,4 @@ include netsim.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
+include revb.mk
