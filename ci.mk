@@ -7,14 +7,14 @@ CI_BUILD := $(shell realpath -m build)
 CI_LOGS = $(CI_BUILD)/ci-logs
 CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
 
-CI_STEPS = ci-function \
+CI_STEPS = ci-function ci-function-revb \
   tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
   ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad \
   fourstate-netlist fourstate-netlist-bad
 
-.PHONY: ci ci-steps ci-function ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
+.PHONY: ci ci-steps ci-function ci-function-revb ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
 
 # Every step runs, whatever failed before it, and each leaves a log and a
@@ -54,6 +54,12 @@ ci_signoff = mkdir -p $(CI_LOGS) && \
 
 ci-function:
 	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-function,--only $(CI_FUNCTION_CHECKS))
+
+# revision B's sources are the released ones with its patches applied
+CI_REVB_CHECKS ?= lock,design,bench
+
+ci-function-revb: revb-sources
+	@$(call ci_signoff,signoff/cuphea_lsc_revb.toml,build/signoff/ci-function-revb,--only $(CI_REVB_CHECKS))
 
 # placed tile
 
