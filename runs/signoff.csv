@@ -17,6 +17,24 @@ cuphea_lsc,setup_slack_ns,0.04982
 cuphea_lsc,synth_cells,17668
 cuphea_lsc,timed_endpoints,34203
 cuphea_lsc,wire_length_um,479005
+cuphea_lsc-revb,bench_l1_port_util_pct,100
+cuphea_lsc-revb,bench_latency_cycles,13
+cuphea_lsc-revb,bench_line_stream_cycles,1024
+cuphea_lsc-revb,bench_workload_from_ns,444
+cuphea_lsc-revb,bench_workload_to_ns,3273
+cuphea_lsc-revb,cell_area_um2,4938.09
+cuphea_lsc-revb,core_area_um2,125550
+cuphea_lsc-revb,die_area_um2,125550
+cuphea_lsc-revb,excepted_endpoints,2812
+cuphea_lsc-revb,exceptions,19
+cuphea_lsc-revb,hold_slack_ns,0.009474
+cuphea_lsc-revb,max_delays_ns,5.943
+cuphea_lsc-revb,period_ns,0.943
+cuphea_lsc-revb,power_mw,108.056
+cuphea_lsc-revb,setup_slack_ns,0.05074
+cuphea_lsc-revb,synth_cells,17541
+cuphea_lsc-revb,timed_endpoints,34257
+cuphea_lsc-revb,wire_length_um,481655
 lsc_tile,bench_l1_port_util_pct,100
 lsc_tile,bench_latency_cycles,13
 lsc_tile,bench_line_stream_cycles,1024
