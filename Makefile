@@ -170,6 +170,7 @@ tile-equivalence: $(TILE_NETLIST)
 
 # top
 
+include revision.mk
 -include flow/cuphea_lsc/rules.mk
 include ci.mk
 include scan.mk

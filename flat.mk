@@ -8,7 +8,7 @@ FLAT_CORNERS ?= SS FF
 FLAT_JOBS ?= 3
 FLAT_THREADS ?= 2
 FLAT_PATHS ?= 50
-FLAT_BUILD = build/flat
+FLAT_BUILD = build/flat$(REVISION_SUFFIX)
 FLAT_BAD = build/flat-bad
 
 # Sign-off keeps its own copy of some libraries under the run's liberty

@@ -1,6 +1,10 @@
 # views of the tile and the top for chip integration
 
-HANDOFF_BUILD = build/handoff
+# Revision B's views go beside release 1.0's. Its top links against the
+# tile's views of release 1.0, which its own hand-off neither writes nor
+# reads back again.
+HANDOFF_RELEASE = build/handoff
+HANDOFF_BUILD = $(HANDOFF_RELEASE)$(REVISION_SUFFIX)
 HANDOFF_WORK = $(HANDOFF_BUILD)/work
 HANDOFF_THREADS ?= 2
 
@@ -10,9 +14,10 @@ HANDOFF_TILE_ODB ?= $(HANDOFF_TILE_RESULTS)/6_final.odb
 HANDOFF_TILE_FLOW_SDC ?= $(HANDOFF_TILE_RESULTS)/6_final.sdc
 HANDOFF_TILE_GDS ?= $(TILE_FINAL)/lsc_tile.gds
 HANDOFF_TILE_CHAINS ?= $(HANDOFF_TILE_RESULTS)/scan_chains.tsv
-HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS ?= $(TOP_FINAL)/cuphea_lsc.gds
-HANDOFF_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.tsv
+HANDOFF_TOP_RESULTS ?= $(abspath $(REVISION_TOP_RESULTS))
+HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS ?= $(REVISION_TOP_FINAL)/cuphea_lsc.gds
+HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP_RESULTS)/scan_chains.tsv
 HANDOFF_KEPT_CHAINS ?= runs/scan
 HANDOFF_BUMP_SOURCES ?= flow/cuphea_lsc/bump_sources.toml
 HANDOFF_BUMP_PITCH ?= 50
@@ -31,7 +36,7 @@ handoff_cell_libs = $(foreach vt,RVT LVT SLVT, \
   $(HANDOFF_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 # each level's own views at a corner, and what its netlist links against
-HANDOFF_TILE = $(HANDOFF_BUILD)/lsc_tile
+HANDOFF_TILE = $(HANDOFF_RELEASE)/lsc_tile
 HANDOFF_TOP = $(HANDOFF_BUILD)/cuphea_lsc
 handoff_tile_libs = $(strip $(call handoff_cell_libs,$(1)))
 handoff_top_libs = $(strip $(call handoff_cell_libs,$(1)) $(HANDOFF_TILE)/lsc_tile_$(1).lib $(HANDOFF_TABLE_LIB))
@@ -53,18 +58,18 @@ HANDOFF_ENV = HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_RULES=$(HANDOFF_RULES) 
 # is kept and shown in part when it fails
 handoff_session = $(2) $(PNR_SCRIPT) $(3) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
-.PHONY: handoff handoff-tile handoff-top handoff-check handoff-bad
+.PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-tile handoff-bad
 
 handoff:
 	rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory handoff-tile && $(MAKE) --no-print-directory handoff-top \
+	$(if $(REVISION),,$(MAKE) --no-print-directory handoff-tile &&) $(MAKE) --no-print-directory handoff-top \
 	  && $(MAKE) --no-print-directory handoff-check || exit 1; \
 	echo "make handoff: views and read-back in $$(( $$(date +%s) - start )) s"
 
 # tile
 
-HANDOFF_TILE_WORK = $(HANDOFF_WORK)/lsc_tile
+HANDOFF_TILE_WORK = $(HANDOFF_RELEASE)/work/lsc_tile
 # views.tcl runs in the tile's flow with its results folder moved here, where
 # the final database, its constraints and the extracted parasitics are linked.
 HANDOFF_TILE_FLOW_RESULTS = $(abspath $(HANDOFF_TILE_WORK))/flow/results/asap7/lsc_tile/base
@@ -125,10 +130,10 @@ handoff-top:
 	    HANDOFF_WORK=$(HANDOFF_TOP_WORK) HANDOFF_OUTPUT=$(HANDOFF_TOP)/cuphea_lsc_$$corner.lib,flow/cuphea_lsc/handoff_model.tcl); \
 	done
 	$(PYTHON) scripts/handoff_scan.py --level top --design cuphea_lsc --chains $(HANDOFF_TOP_CHAINS) \
-	  --kept $(HANDOFF_KEPT_CHAINS)/cuphea_lsc_scan_chains.tsv --netlist $(HANDOFF_TOP)/cuphea_lsc.v \
+	  --kept $(HANDOFF_KEPT_CHAINS)/$(REVISION_TOP)_scan_chains.tsv --netlist $(HANDOFF_TOP)/cuphea_lsc.v \
 	  --tile-chains $(HANDOFF_TILE_CHAINS) --tile-netlist $(HANDOFF_TILE)/lsc_tile.v \
 	  --output $(HANDOFF_TOP)/cuphea_lsc_scan.csv --order $(HANDOFF_TOP)/cuphea_lsc_scan_order.csv
-	$(PYTHON) scripts/handoff_bist.py --interface doc/interface.rst --rtl rtl/top --ports $(HANDOFF_TOP_WORK)/ports.tsv \
+	$(PYTHON) scripts/handoff_bist.py --interface doc/interface.rst --rtl $(REVISION_RTL)/top --ports $(HANDOFF_TOP_WORK)/ports.tsv \
 	  --output $(HANDOFF_TOP)/cuphea_lsc_bist.txt
 
 # read-back
@@ -145,12 +150,14 @@ handoff_ports = $(call handoff_session,$(HANDOFF_TOP_WORK)/ports_$(1)_$(2).log,H
   HANDOFF_SDC=$(HANDOFF_TOP)/cuphea_lsc_func.sdc HANDOFF_PORTS=$(HANDOFF_TOP_WORK)/ports.tsv \
   HANDOFF_TABLE=fakeregfile_128x64 HANDOFF_WORK=$(HANDOFF_TOP_WORK),flow/cuphea_lsc/handoff_ports.tcl)
 
-handoff-check:
+handoff-check-tile:
 	$(HANDOFF_READBACK) --design lsc_tile --folder $(HANDOFF_TILE) --work $(HANDOFF_TILE_WORK)/read \
 	  --ports $(HANDOFF_TILE_WORK)/ports.tsv --cell-lefs '$(HANDOFF_CELL_LEFS)' \
 	  --sides '$(HANDOFF_TILE_SIDES)' --supply-layers M6 --obstruction-layers '$(HANDOFF_TILE_LAYERS)' --modes $(HANDOFF_TILE_MODES) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) '$(call handoff_tile_libs,$(corner))') \
 	  --table $(HANDOFF_TILE_WORK)/readback.tsv
+
+handoff-check: $(if $(REVISION),,handoff-check-tile)
 	$(HANDOFF_READBACK) --design cuphea_lsc --folder $(HANDOFF_TOP) --work $(HANDOFF_TOP_WORK)/read \
 	  --ports $(HANDOFF_TOP_WORK)/ports.tsv --cell-lefs '$(HANDOFF_CELL_LEFS) $(HANDOFF_TILE)/lsc_tile.lef $(HANDOFF_TABLE_LEF)' \
 	  --sides '$(HANDOFF_TOP_SIDES)' --supply-layers 'M8 M9' --obstruction-layers '$(HANDOFF_TOP_LAYERS)' --modes $(HANDOFF_TOP_MODES) \

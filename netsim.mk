@@ -4,7 +4,7 @@
 BLOCK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 BLOCK_TILE_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
 BLOCK_TILE_CHAINS ?= build/lsc_tile/flow/results/asap7/lsc_tile/base/scan_chains.tsv
-BLOCK_TOP_CHAINS ?= build/cuphea_lsc/results/asap7/cuphea_lsc/base/scan_chains.tsv
+BLOCK_TOP_CHAINS ?= $(REVISION_TOP_RESULTS)/scan_chains.tsv
 BLOCK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_THREADS ?= 4
 
@@ -12,13 +12,13 @@ NETSIM_THREADS ?= 4
 
 # bench runs
 
-BLOCK_BENCH_RUNS ?= bist bist_fault table workload
+BLOCK_BENCH_RUNS ?= bist bist_fault table workload $(REVISION_BENCH_RUNS)
 BLOCK_BENCH_SEEDS ?= 1 2 3
-BLOCK_BENCH_BUILD = build/netsim-bench
+BLOCK_BENCH_BUILD = build/netsim-bench$(REVISION_SUFFIX)
 BLOCK_BENCH_BAD = build/netsim-bench-bad
 BLOCK_BENCH = $(PYTHON) scripts/netlist_bench.py --simulator '$(NETSIM_SIM)' --models $(BLOCK_MODELS) \
   --netlist $(BLOCK_TILE_NETLIST) --gates cuphea_lsc --gates lsc_tile \
-  --source sim/fakeregfile_128x64.sv --source model/lsc_model_pkg.sv --source tb/lsc_tb.sv
+  --source sim/fakeregfile_128x64.sv --source model/lsc_model_pkg.sv --source $(REVISION_BENCH)
 
 # The bench holds scan_en and scan_in at 0 in these runs. Each seed sets both
 # the bench's stimulus and the start state of the flops.
@@ -44,7 +44,7 @@ block-bist-netlist-bad:
 
 # scan shift
 
-BLOCK_SCAN_BUILD = build/netsim-scan
+BLOCK_SCAN_BUILD = build/netsim-scan$(REVISION_SUFFIX)
 BLOCK_SCAN_BAD = build/netsim-scan-bad
 BLOCK_SCAN_SHIFT = $(SCAN_SHIFT) --simulator '$(BLOCK_SCAN_SIM)' --design cuphea_lsc \
   --macro sim/fakeregfile_128x64.sv --tile-netlist $(BLOCK_TILE_NETLIST) --tile-chains $(BLOCK_TILE_CHAINS) \
@@ -96,10 +96,10 @@ BLOCK_TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
 BLOCK_TIMED_CORNERS ?= SS FF
 BLOCK_TIMED_JOBS ?= 3
 BLOCK_TIMED_THREADS ?= 1
-BLOCK_DELAYS = build/timed-delays
-BLOCK_TIMED_BUILD = build/timed
+BLOCK_DELAYS = build/timed-delays$(REVISION_SUFFIX)
+BLOCK_TIMED_BUILD = build/timed$(REVISION_SUFFIX)
 BLOCK_TIMED_TILE_CHAINS ?= runs/scan/lsc_tile_scan_chains.tsv
-BLOCK_TIMED_TOP_CHAINS ?= runs/scan/cuphea_lsc_scan_chains.tsv
+BLOCK_TIMED_TOP_CHAINS ?= $(REVISION_KEPT_CHAINS)
 
 block_sdf = $(BLOCK_DELAYS)/cuphea_lsc_$(1).sdf
 block_arrivals = $(BLOCK_DELAYS)/cuphea_lsc_$(1).arrivals
@@ -109,8 +109,7 @@ block_arrivals = $(BLOCK_DELAYS)/cuphea_lsc_$(1).arrivals
 block_values = $(if $(filter FF,$(1)),min,max)
 
 .PHONY: block-delays block-delays-bad block-bist-timed block-bist-timed-bad block-scan-shift-timed block-scan-shift-timed-bad \
-  block-bist-timed-watch-bad \
-  $(addprefix block-bist-timed-,$(BLOCK_TIMED_CORNERS)) $(addprefix block-scan-shift-timed-,$(BLOCK_TIMED_CORNERS))
+  block-bist-timed-watch-bad $(addprefix block-scan-shift-timed-,$(BLOCK_TIMED_CORNERS))
 
 block-delays: $(foreach corner,$(BLOCK_TIMED_CORNERS),$(call block_sdf,$(corner)))
 
@@ -153,26 +152,35 @@ block-delays-bad:
 # bench's edges. hclk runs at the bench's own 2 ns.
 BLOCK_TIMED_PERIOD ?= 0.943
 BLOCK_FABRIC_PERIOD = 2.0
-BLOCK_TIMED_RUNS ?= table bist_fault bist
+BLOCK_TIMED_RUNS ?= table bist_fault bist $(REVISION_BENCH_RUNS)
 BLOCK_TIMED_SEED ?= 1
 BLOCK_CROSSINGS = '\.stage1(\[[0-9]+\])?\$$_DFF_P_$$'
 BLOCK_BENCH_TIMED = $(PYTHON) scripts/netlist_bench.py --simulator '$(NETSIM_SIM_TIMED)' --models $(BLOCK_MODELS) \
   --netlist $(BLOCK_TILE_NETLIST) --gates cuphea_lsc --gates lsc_tile \
-  --source sim/fakeregfile_128x64.sv --source model/lsc_model_pkg.sv --source tb/lsc_tb.sv \
+  --source sim/fakeregfile_128x64.sv --source model/lsc_model_pkg.sv --source $(REVISION_BENCH) \
   --period $(BLOCK_TIMED_PERIOD) --macro-cell fakeregfile_128x64 --crossing $(BLOCK_CROSSINGS) \
   --watch-chains $(BLOCK_TIMED_TOP_CHAINS) $(SIM_SDF_OPTIONS) --timeout 10800
 block_leads = --lead clk=$$(awk '$$1 == "clk" { printf "%.4f", $(BLOCK_TIMED_PERIOD) - $$2 / 1000 }' $(call block_arrivals,$(1))) \
   --lead hclk=$$(awk '$$1 == "hclk" { printf "%.4f", $(BLOCK_FABRIC_PERIOD) - $$2 / 1000 }' $(call block_arrivals,$(1)))
 
-$(addprefix block-bist-timed-,$(BLOCK_TIMED_CORNERS)): NETSIM_THREADS = $(BLOCK_TIMED_THREADS)
-$(addprefix block-bist-timed-,$(BLOCK_TIMED_CORNERS)): block-bist-timed-%: $(call block_sdf,%)
+# One target for each corner and run, such as block-bist-timed-SS-table, each
+# in a folder of its own. block-bist-timed runs them all.
+BLOCK_TIMED_BENCH_RUNS = $(foreach corner,$(BLOCK_TIMED_CORNERS),$(addprefix $(corner)-,$(BLOCK_TIMED_RUNS)))
+BLOCK_TIMED_TARGETS = $(addprefix block-bist-timed-,$(BLOCK_TIMED_BENCH_RUNS))
+block_timed_corner = $(firstword $(subst -, ,$*))
+block_timed_run = $(patsubst $(block_timed_corner)-%,%,$*)
+
+.PHONY: $(BLOCK_TIMED_TARGETS)
+
+$(BLOCK_TIMED_TARGETS): NETSIM_THREADS = $(BLOCK_TIMED_THREADS)
+$(BLOCK_TIMED_TARGETS): block-bist-timed-%: $$(call block_sdf,$$(block_timed_corner))
 	rm -rf $(BLOCK_TIMED_BUILD)-bench-$* && mkdir -p $(BLOCK_TIMED_BUILD)-bench-$*
 	$(BLOCK_BENCH_TIMED) --netlist $(BLOCK_TOP_NETLIST) --work $(BLOCK_TIMED_BUILD)-bench-$* \
-	  --sdf $(call block_sdf,$*) --delays $(call block_values,$*) $(call block_leads,$*) \
-	  $(addprefix --test ,$(BLOCK_TIMED_RUNS)) --seed $(BLOCK_TIMED_SEED)
+	  --sdf $(call block_sdf,$(block_timed_corner)) --delays $(call block_values,$(block_timed_corner)) \
+	  $(call block_leads,$(block_timed_corner)) --test $(block_timed_run) --seed $(BLOCK_TIMED_SEED)
 
 block-bist-timed:
-	@$(MAKE) --no-print-directory -k -O -j $(BLOCK_TIMED_JOBS) $(addprefix block-bist-timed-,$(BLOCK_TIMED_CORNERS))
+	@$(MAKE) --no-print-directory -k -O -j $(BLOCK_TIMED_JOBS) $(BLOCK_TIMED_TARGETS)
 
 # A delay file in which table 0's read data bit 37 comes 800 ps after the
 # read clock instead of 218 ps. The bit leaves the block on pt_rd_data without

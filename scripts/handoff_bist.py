@@ -127,7 +127,14 @@ def main():
             fail(f"the interface manual lists no register {register}")
         if row[0] != offset:
             fail(f"register {register}: the RTL decodes offset {offset}, the interface manual gives {row[0]}")
-        registers.append((offset, register, row[2], row[3], row[4]))
+        contents = row[4]
+        # the manual gives both revisions' ID; the view gives the RTL's own
+        if register == "ID":
+            value = f"0x{reg_params['ID_VALUE'][1]:08X}"
+            if value not in contents:
+                fail(f"register ID: the RTL gives {value}, the interface manual {contents}")
+            contents = value
+        registers.append((offset, register, row[2], row[3], contents))
 
     # BIST_STATUS fields and the table behind each fail bit
     snapshot = re.search(r"CORE_BIST:\s*snapshot_next = \{16'd0, bist_result, 5'd0, bist_fail, bist_done, bist_running\};", core)
