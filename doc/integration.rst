@@ -597,6 +597,60 @@ budgets). A BIST run takes about 1,300 core cycles. It starts only while
 the block is idle (Interface, section BIST), which needs every
 ``CTRL.tile_enable`` bit at 0 and every request ID read back.
 
+Revision B
+----------
+
+Revision B (release 1.1) adds ``STATUS`` bit 7 ``table_full`` and gives
+``ID`` the value ``0x4C534302`` and ``IDCODE`` the value ``0x2C5A0001``
+(Interface, sections Requests, AHB-Lite registers and Test access port).
+Software that reads ``ID`` or ``IDCODE`` tells the revisions apart. Bit 7
+reads 0 in revision A, so software written for revision B reads no false
+event there.
+
+Nothing that the chip sees at the ports changes. Revision B is an ECO on
+the routed block of release 1.0 (Revision B ECO plan): its ports, pin
+shapes, outline, macro places, power grid, clock trunk and every released
+cell's place are those of release 1.0, which sign-off's frozen check
+confirms against release 1.0's final DEF. The tile and its views are those
+of release 1.0. The block's abstract is therefore interchangeable between
+the revisions, and its clock arrivals, port budgets and drop figures move
+by no more than the figures below give.
+
+.. list-table:: Release 1.0 (run ``release-1``) and revision B (runs ``revb-signoff-1`` and ``revb-flat-1``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - revision B
+   * - setup at SS, the block (sign-off), across the levels (flat)
+     - +49.8 ps, +38.4 ps
+     - +50.7 ps, +39.2 ps
+   * - hold at FF, the block, across the levels
+     - +9.5 ps, +9.1 ps
+     - +9.5 ps, +9.1 ps
+   * - insertion to any flop at SS and FF, skew across the tiles
+     - 514.0, 367.3 ps; 79.7, 63.8 ps
+     - the same
+   * - the port budgets' reference register at SS
+     - ``u_tile4``, +8.9 ps from the mean of the top's registers
+     - the same
+   * - static drop, power at TT on the workload
+     - 1.62%, 108.04 mW
+     - 1.62%, 108.06 mW
+   * - placed cells, top chains 32 to 35
+     - 46,567; 786, 780, 780, 780
+     - 46,686; 792, 781, 782, 780
+
+The views of revision B are written by ``make handoff REVISION=revb`` into
+``build/handoff-revb/cuphea_lsc/``, beside release 1.0's in
+``build/handoff/``, with the same forms and names. Take the block's GDS,
+netlists, timing models, parasitics, constraints and test descriptions of
+the revision that the chip builds, and the tile's views of release 1.0 for
+either. The chain description of revision B holds the nine new registers
+(chains 32 to 34 grow by one to six registers), so test patterns must be
+generated from revision B's own chain files.
+
 Not run and open
 ----------------
 

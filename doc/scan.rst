@@ -229,6 +229,18 @@ lengths is 0.6% of their mean of 781.5, against the specification's 10%.
      - 1
      - true
 
+Revision B adds nine scan registers to the top, each joined to a chain by the
+ECO script (``flow/cuphea_lsc_revb/eco.tcl``) right after the nearest chain
+register of its own clock branch, on that register's clock leaf and scan
+enable, so that no lockup latch is added (Revision B ECO plan, section Scan).
+Its chains 32 to 35 hold 792, 781, 782 and 780 flops, a spread of 1.5% of
+their mean of 783.8, and their ends and lockup latches are those of release
+1.0. The
+chain file of revision B, ``runs/scan/cuphea_lsc_revb_scan_chains.tsv``, is
+written by the ECO script, its generator, into revision B's flow results
+folder and kept as the others are. Positions count flops, and a lockup latch
+takes the position of the flop after it, as in the stitch's file.
+
 Shift protocol
 --------------
 

@@ -55,3 +55,14 @@ watch-2,cuphea_lsc,b61aace,timed bist_fault run at SS and FF: PASS at both,,,,,,
 post-bench-1,both,b61aace,signoff --only bench coverage gatesim mutants (top) and bench (tile) after the bist_fault run: PASS; top mutants 29 and 17,,,,,,,release-1.rst
 post-model-1,cuphea_lsc,b61aace,signoff --only lock design macros rtl equiv crossings structure with the table model that takes a fault: PASS,,,,,,,release-1.rst
 drc-3,lsc_tile,e352be0,the flow's DRC deck on the whole tile from M2.W.1 on in deep mode at 5 threads: stopped by its 2 h limit at V1.AUX.1 (24 of 151 rules),,,,,,,drc-whole-1.rst
+rebuild-1,both,b578b9e,make tile-final tile-views top-final on a fresh build folder: final DEF files equal byte for byte to release-1's,,,,,,,revb-eco-1.rst
+tile-signoff-7,lsc_tile,b578b9e,whole sign-off: SIGNOFF PASS,+42.9,0,+5.8,0,0,10774,revb-eco-1.rst
+top-signoff-6,cuphea_lsc,b578b9e,whole sign-off: SIGNOFF PASS,+49.8,0,+9.5,0,0,125550,revb-eco-1.rst
+revb-eco-1,cuphea_lsc-revb,before 483b2f6,ECO to the final database without tap buffers (flow report),-13.6,-60.0,+9.4,,,125550,revb-eco-1.rst
+revb-eco-2,cuphea_lsc-revb,before 483b2f6,ECO with a tap buffer at each released net's driver (flow report),+41.2,0,+10.1,,,125550,revb-eco-1.rst
+revb-eco-3,cuphea_lsc-revb,before 483b2f6,ECO with the review's fixes: a chain link moved a shared buffer and rewired released logic (flow report),-14.1,-14.1,+10.1,,,125550,revb-eco-1.rst
+revb-eco-4,cuphea_lsc-revb,before 483b2f6,ECO with the chain link fixed: one new net over the slew limit (flow report),+47.2,0,+10.1,,,125550,revb-eco-1.rst
+revb-eco-5,cuphea_lsc-revb,483b2f6,ECO with the electrical repair after legalization: no violation (flow report),+47.2,0,+10.1,,0,125550,revb-eco-1.rst
+revb-layout-1,cuphea_lsc-revb,483b2f6,signoff --only logic timing layout decks goals: all pass but the bench goals not run,+50.7,0,+9.5,0,0,125550,revb-eco-1.rst
+revb-signoff-1,cuphea_lsc-revb,483b2f6,whole sign-off with --record: SIGNOFF PASS; 119 cells added 0 removed 0 moved 299 nets routed again,+50.7,0,+9.5,0,0,125550,revb-eco-1.rst
+revb-flat-1,both,483b2f6,flat timing of revision B with the tiles in every mode at SS and FF: PASS,+39.2,0,+9.1,,,,revb-eco-1.rst
