@@ -17,39 +17,90 @@ the west edge and the top's logic and tables in the strip east of it.
 
 ## Targets and results
 
-Every figure comes from release 1.0, commit e352be0, rebuilt from a clean
-clone by `make signoff SIGNOFF_OPTIONS=--release` as run `release-1`
-(`runs/release-1.rst`), unless its row names another run. `runs/runs.csv`
-lists the runs and each has a record in `runs/`. SS is the slow corner
-(0.63 V, 100 C), FF the fast one. The tables have only a typical view, so
-every figure that rests on them is an estimate.
+Release 1.1 is revision B, which adds `STATUS` bit 7 `table_full` and gives
+`ID` and `IDCODE` the revision's values, as an ECO on the routed top of
+release 1.0. Both revisions were rebuilt from one clean clone by `make
+signoff SIGNOFF_OPTIONS=--release` as run `release-2` (`runs/release-2.rst`)
+and are listed side by side below, each figure with the run that made it.
+The release 1.0 column holds what `release-2` gave for release 1.0's
+layouts, which are byte for byte those of `release-1` (commit e352be0); its
+figures equal `release-1`'s, but for the top's control mutants (16 there,
+17 since the bench run `bist_fault`). `runs/runs.csv` lists the runs and each has a
+record in `runs/`. SS is the slow corner (0.63 V, 100 C), FF the fast one.
+The tables have only a typical view, so every figure that rests on them is
+an estimate.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | `release-1` |
-| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | `release-1` |
-| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | `release-1` |
-| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | `release-1` |
-| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | `release-1` (flow reports) |
-| latency, pass to first request | at most 16 cycles | 13 cycles | `release-1` (bench `latency`) |
-| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | `release-1` (bench `stream`) |
-| L1 port use, workload | at least 99% | 100% | `release-1` (bench `workload`) |
-| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | `release-1` |
-| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized; 259,844 synthesized in all levels | `release-1` |
-| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | `release-1` |
-| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | `release-1` (floorplan check) |
-| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | `release-1` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | `release-1` |
-| channels between tiles | at most 12 um | 6.21 um | `release-1` (floorplan check) |
-| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | `release-1` |
-| BIST on the final routed netlist | passes | BIST, table and workload runs pass on three seeds without delays, and the BIST and table runs with the routed delays at SS and FF; since b61aace also a BIST run with a faulty table, without delays and with them | `release-1`, `watch-2` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (one exclusion with its reason at the release, none since b61aace) | `release-1`, `post-bench-1` |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 16 at the release, 29 and 17 since commit b61aace | `release-1`, `post-bench-1` |
-| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses, 36 of the tile's 120 and 256 of the top's 1,280, and in LVS of the whole GDS | `release-1` |
+| target | limit | release 1.0 | release 1.1 (revision B) | run |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | top +50.7 ps, flat +39.2 ps | `release-2` |
+| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | `release-2` |
+| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | the same | `release-2` |
+| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | the same | `release-2` |
+| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | the same trunk and tile | `release-2` (flow reports) |
+| latency, pass to first request | at most 16 cycles | 13 cycles | 13 cycles | `release-2` (bench `latency`) |
+| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | 1,024 cycles | `release-2` (bench `stream`) |
+| L1 port use, workload | at least 99% | 100% | 100% | `release-2` (bench `workload`) |
+| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | the same tile | `release-2` |
+| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized; 259,844 in all levels | 46,686 placed, 119 more than release 1.0; the patched RTL synthesizes to 17,541 | `release-2` |
+| ECO bounds of the plan | cells added 150, removed 10, moved 0, nets routed again 500 | | 119, 0, 0, 299 (one released hold buffer resized) | `release-2` |
+| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | the same | `release-2` |
+| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | the same tile | `release-2` (floorplan check) |
+| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | top 5.0% of 46,686 | `release-2` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | top 1.62% on VDD, 1.57% on VSS | `release-2` |
+| channels between tiles | at most 12 um | 6.21 um | the same | `release-2` (floorplan check) |
+| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | top chains 780 to 792; all 36 shift the same ways | `release-2` |
+| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table and workload runs pass on three seeds without delays, and the BIST, faulty-table and table runs with the routed delays at SS and FF | the same runs and `table_full`, each the same ways | `release-2` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | top 100% (690 lines) and 100% (296 branches) | `release-2` |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 17 | top 29 and 17 | `release-2` |
+| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses, 36 of the tile's 120 and 256 of the top's 1,280, and in LVS of the whole GDS | the same windows and LVS | `release-2` |
+
+## Release 1.1
+
+Release 1.1 is revision B, commit d846714. It adds `STATUS` bit 7
+`table_full`, sticky, set in every core cycle in which a tile holds a request
+while its pending-request table has no free entry, and reads `ID` as
+`0x4C534302` and `IDCODE` as `0x2C5A0001` (doc/interface.rst). Ports, the
+other registers, latency, throughput and every mode are those of release
+1.0. The integration notes' section Revision B says which views to take.
+
+Revision B is built as an ECO on the routed top of release 1.0, so the tile,
+the tables, the clock trunk and the floorplan stay as released. The released
+RTL and bench stay as they are: `eco/revb/` holds the RTL patch and the
+bench patch (with the bench run `table_full`), which `make revb-sources`
+applies to a copy in `build/revb/src`. `flow/cuphea_lsc_revb/eco.tcl` (the
+ECO plan, [doc/eco_revision_b.rst](doc/eco_revision_b.rst)) finds the registers, tile pins and ports by
+name on the routed database, adds nine registers and 43 gates, taps each
+released net that they read through a buffer at its driver, stitches every
+new register into a top chain after its nearest register of the same clock
+branch, routes only the touched nets and runs the top's own repair rounds,
+fill and final stage in `build/cuphea_lsc_revb`. Its sign-off configuration
+`signoff/cuphea_lsc_revb.toml` (`cuphea_lsc-revb`) includes the locked top
+limits unchanged, compares the layout with release 1.0's (ports, pins, pin
+order, outline, placement and clock tree, the nine new registers excepted as
+new clock sinks) and bounds the ECO's changes by the plan
+(`runs/revb-eco-1.rst`). The plan was reviewed before the ECO was built, and
+the design review's rows E1 to E7 hold its findings.
+
+`make signoff` now builds and signs off release 1.0 and then revision B,
+with independent steps side by side within 14 threads and a memory budget
+(`SIGNOFF_MEMORY_GB`, 40 GB unless given). Run
+`release-2` cloned d846714 into an empty folder and ran `make signoff
+SIGNOFF_OPTIONS=--release SIGNOFF_MEMORY_GB=44`: when this was written, every step had passed but revision B's two timed BIST runs, which were still running
+(`runs/release-2.rst`).
+
+Signed off: the tile `lsc_tile` and both revisions of the block, each SIGNOFF
+PASS with `--release`, and every check of the project's own on both.
+
+Closed: the change request and its plan and review; the patches, the ECO
+and its sign-off; the bench run `table_full`, which fails on revision A and
+passes on B; the netlist and timed runs, flat timing, four-state, floorplan
+and SLVT checks and the hand-off views of revision B beside those of release
+1.0; CI, which adds revision B's lock, design and bench checks and passed
+on a clean clone of 9c5c4af (18 steps, none failed, 807 s).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit COMMIT-1.0.1. It changes documents and build targets
+Release 1.0.1 is commit b578b9e. It changes documents and build targets
 only. Its layouts, RTL and figures are those of release 1.0 (run
 `release-1`, commit e352be0). The whole-die DRC stage is withdrawn, because
 it repeated the DRC check that sign-off makes, and its runs decided nothing
@@ -60,7 +111,8 @@ listed as open, because it was a goal of the clock work, not a limit of the
 specification. The flat figures stay in the table with their runs.
 
 The released RTL is locked. `signoff run --only lock` compares `rtl/` with
-the locked copy, so `rtl/` stays byte for byte as released.
+the locked copy, so `rtl/` stays byte for byte as released. CI passed on a
+clean clone of b578b9e (17 steps, none failed, 749 s).
 
 ## Release 1.0
 
@@ -108,11 +160,28 @@ back by the tools that use them, and the integration notes
 clones of e352be0 and 43cc508 (17 steps, none failed, about 11 minutes of
 steps for 43cc508).
 
-Nothing is open for release 1.0.1.
+## Open and known weaknesses
 
-The views are rebuilt by `make signoff`, or, from the routed databases of
-`make tile-final tile-views top-final`, by `make handoff` into
-`build/handoff/` (doc/integration.rst, section Timing views).
+Open, in both revisions:
+
+- A BIST start from the TAP can meet a copy of `CTRL` that enables tiles in
+  the core on the same edge. `pass_enable` of tiles 2 to 7 then stays high
+  for one to three cycles after the run has started, so those tiles take
+  passes and hold their requests until the run ends, and with the copy one
+  edge earlier the run starts although the start also sets `bist_refused`.
+  Both break the interface manual (section BIST: `lane_ready` low while BIST
+  runs, a start that is not idle is refused). It was found in a simulation
+  of the RTL with the copy forced onto that edge, while revision B's text
+  was written; no bench run covers it, and the released RTL is locked, so a
+  fix needs a new revision. Starts through AHB-Lite cannot meet it, because
+  they wait until the core holds the newest `CTRL`.
+- `make signoff` takes more than 3 h 20 min for both revisions (`release-2`, whose last steps were still running when this was written). Within 14
+  threads the five steps of 8 threads run one after another, so the two top
+  sign-offs do not overlap, and the timed BIST run of revision B
+  (1 thread, about 78 min) ends the run. Running the two sign-offs at 7 jobs
+  each, with 44 GB, and starting revision B's ECO before release 1.0's
+  sign-off would take about 2 h 30 min, a rough estimate from `release-2`'s
+  step times; that schedule was not run.
 
 Known weaknesses:
 
@@ -142,25 +211,51 @@ Known weaknesses:
 - The eight tile and table instances of the top are written out, not
   generated, which the duplicate finder reports.
 - LANES stays 8 against the plan's cell count (`runs/lanes-and-first-synthesis.rst`).
+- `table_full` is one bit for both SMs and all eight tiles, so software
+  cannot tell which table filled. Because an entry is taken at the grant, a
+  table can be full with two of its requests still in a stalled L1 queue, so
+  back pressure on the L1 port can add to the reads that set it (Interface,
+  section Requests).
+- Revision B's sign-off draw of mutants holds one mutant in the new logic
+  (the reset of `table_full_q`), which `table_full` catches, and its four
+  survivors are those of release 1.0 above. A second draw
+  (`--seed 2`, not the sign-off draw) left six survivors in released logic:
+  the `CTRL` receiver staying armed, bit 2 of one tile's warp-tag check, the
+  TAP's synchronized `running` bit stuck at 0, one gather position taken as
+  always active, the `CTRL` settled flag ignoring a pending write, and the
+  command register reloading every cycle. Only the first draw is signed
+  off.
+- Revision B's synthesized netlist (17,541 cells) differs from release
+  1.0's (17,668) in logic that the patch does not touch. It serves only as
+  the reference of the equivalence and four-state netlist checks; the layout
+  keeps release 1.0's gates.
+
+The views are rebuilt by `make signoff`, or, from the routed databases of
+`make tile-final tile-views top-final`, by `make handoff` into
+`build/handoff/` (doc/integration.rst, section Timing views).
+
 
 ## Use
 
 | command | does |
 |---|---|
 | `make ci` | the checks that CI runs, listed below; this is the project's test command |
-| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, then the project's own checks on the final netlists and layouts, the timed runs and the hand-off views; `SIGNOFF_OPTIONS=--release` applies the release bars; about three hours at 8 cores |
+| `make signoff` | both levels of release 1.0 and revision B from a clean checkout to GDS, each one's whole sign-off, then the project's own checks on the final netlists and layouts, the timed runs and the hand-off views, with independent steps side by side; `SIGNOFF_OPTIONS=--release` applies the release bars; logs and a schedule in `build/signoff-logs/` |
+| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-route`, `revb-final`, `revb-signoff` | revision B: the patched sources, their synthesis, the ECO on the routed top of release 1.0, the repair rounds and fill, the final database, DEF and GDS, and its sign-off |
+| `make STEP REVISION=revb` | a check after sign-off (flat timing, the netlist and timed runs, the floorplan, SLVT and four-state checks, `handoff`) on revision B, into build folders of its own |
 | `make tile-synth`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views`, `tile-signoff` | the tile's flow, stage by stage, and its sign-off |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top's flow and its sign-off, which needs the tile's sign-off first |
 | `make flat-timing`, `block-scan-shift`, `block-bist-netlist`, `tile-scan-shift` | flat timing across the hierarchy and the simulations on the final netlists |
 | `make flat-timing-bad`, `block-scan-shift-bad`, `block-bist-netlist-bad`, `tile-scan-shift-bad` | each of those checks seen to fail on a bad input |
 | `make tile-check-floorplan`, `top-check-floorplan`, `vt-share-final`, `fourstate` | floorplan rules, the SLVT share and the four-state check |
-| `make block-delays`, `block-scan-shift-timed`, `block-bist-timed` | delay files of the block at SS and FF from the final parasitics, and the shift and BIST runs with them |
+| `make block-delays`, `block-scan-shift-timed`, `block-bist-timed` | delay files of the block at SS and FF from the final parasitics, and the shift and BIST runs with them; `block-bist-timed-SS-table` and the like run one run at one corner |
 | `make block-delays-bad`, `block-scan-shift-timed-bad`, `block-bist-timed-bad`, `block-bist-timed-watch-bad`, `tile-scan-shift-timed-bad` | each timed run, and the judgement of the watched flop's checks, seen to fail on a bad input |
 | `make fourstate-netlist`, `fourstate-netlist-bad` | the four-state check on the synthesized netlists, and its bad case |
-| `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/`, each read back; broken copies seen to fail |
+| `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/` (revision B's block in `build/handoff-revb/`), each read back; broken copies seen to fail |
 
 `make ci` runs the function checks of the top (`signoff run --only
-lock,design,bench,coverage,mutants`), the tile's flow through placement with
+lock,design,bench,coverage,mutants`) and revision B's lock, design and bench
+checks on its patched sources, the tile's flow through placement with
 its floorplan check, the equivalence of the placed tile with the RTL, the
 SLVT share, the tile's flow to its views and the top's synthesis, the scan
 shift through the routed tile's chains, `signoff run --early` on both
@@ -177,15 +272,16 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | folder | holds |
 |---|---|
-| `rtl/` | the RTL: `tile/`, `top/`, and the wrappers in `lib/` |
+| `rtl/` | the RTL of release 1.0: `tile/`, `top/`, and the wrappers in `lib/` |
+| `eco/` | revision B's patches of the RTL and the bench |
 | `model/` | the reference model of a pass's requests |
 | `tb/` | the block testbench, the four-state bench and the scan shift template |
 | `sim/` | the project's model of the table macro |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, clock and routing scripts by level |
+| `flow/` | floorplan, grid, scan, clock and routing scripts by level, and revision B's ECO |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface manual, design review, scan description |
+| `doc/` | specification, interface manual, design review, scan description, integration notes, revision B's ECO plan |
 | `runs/` | run table, run records, sign-off figures and pictures |
 | `scripts/` | the project's own checks |
 | `tests/` | cases and fault patches for the checks |
