@@ -20,7 +20,7 @@ final DEF files are those of ``release-1`` (md5 ``8ce71979...`` and
    SIGNOFF PASS lsc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS cuphea_lsc: 31 passed; not applicable: frozen, antenna, rebuilt
    SIGNOFF PASS cuphea_lsc-revb: 32 passed; not applicable: antenna, rebuilt
-   (the run had not ended when this was written)
+   signoff: 56 steps, 0 failed, wall time 3 h 54 min
 
 Figures
 -------
@@ -115,8 +115,8 @@ outside the synchronizers. Checks set aside, and the simulator's time:
    * - ``bist``
      - 17, 6,392 s
      - 3, 6,052 s
-     - running
-     - running
+     - 17, 6,637 s
+     - 3, 6,198 s
    * - ``table_full``
      -
      -
@@ -161,12 +161,13 @@ start):
      - 7,385
    * - ``block-bist-timed-SS-bist@revb``, ``-FF-bist@revb``
      - 7,429
-     - running
+     - 14,076
 
 ``revb-signoff`` was ready at 3,952 s, but the release 1.0 timed runs that
 had started in the meantime held 23 GB of the 44 GB, so it started only at
 4,907 s, when two timed shifts ended. The timed BIST runs, one simulator
-thread each and about 80 min, end the run. With the sign-offs at 7 jobs each,
+thread each and 101 to 111 min here, end the run. With the sign-offs at 7 jobs each,
 so that two fit in 14 threads, and revision B's synthesis no longer waiting
 for release 1.0's flow, a rough estimate from these step times gives about
-2 h 30 min; that schedule was not run.
+3 h 05 min, of which the timed BIST run takes 111 min; that schedule was
+not run.

@@ -85,7 +85,7 @@ the design review's rows E1 to E7 hold its findings.
 with independent steps side by side within 14 threads and a memory budget
 (`SIGNOFF_MEMORY_GB`, 40 GB unless given). Run
 `release-2` cloned d846714 into an empty folder and ran `make signoff
-SIGNOFF_OPTIONS=--release SIGNOFF_MEMORY_GB=44`: when this was written, every step had passed but revision B's two timed BIST runs, which were still running
+SIGNOFF_OPTIONS=--release SIGNOFF_MEMORY_GB=44`: all 56 steps passed (0 failed) in 3 h 54 min
 (`runs/release-2.rst`).
 
 Signed off: the tile `lsc_tile` and both revisions of the block, each SIGNOFF
@@ -175,13 +175,14 @@ Open, in both revisions:
   was written; no bench run covers it, and the released RTL is locked, so a
   fix needs a new revision. Starts through AHB-Lite cannot meet it, because
   they wait until the core holds the newest `CTRL`.
-- `make signoff` takes more than 3 h 20 min for both revisions (`release-2`, whose last steps were still running when this was written). Within 14
+- `make signoff` took 3 h 54 min for both revisions (`release-2`). Within 14
   threads the five steps of 8 threads run one after another, so the two top
   sign-offs do not overlap, and the timed BIST run of revision B
-  (1 thread, about 78 min) ends the run. Running the two sign-offs at 7 jobs
+  (one simulator thread, 111 min at SS) ends the run. Running the two sign-offs at 7 jobs
   each, with 44 GB, and starting revision B's ECO before release 1.0's
-  sign-off would take about 2 h 30 min, a rough estimate from `release-2`'s
-  step times; that schedule was not run.
+  sign-off would take about 3 h 05 min, a rough estimate from `release-2`'s
+  step times; that schedule was not run, and the timed BIST run alone would
+  still take 111 min of it.
 
 Known weaknesses:
 
