@@ -1,8 +1,8 @@
 # flat timing across the hierarchy
 
-# sign-off runs of the tile and the top, each with layout/ and parasitics/
-FLAT_TILE_RUN ?= $(TILE_SIGNOFF)
-FLAT_TOP_RUN ?= $(TOP_SIGNOFF)
+# sign-off's extraction of the tile and the top, each with layout/ and parasitics/
+FLAT_TILE_RUN ?= $(TILE_EXTRACT)
+FLAT_TOP_RUN ?= $(TOP_EXTRACT)
 FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= SS FF
 FLAT_JOBS ?= 3

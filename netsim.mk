@@ -1,8 +1,8 @@
 # block bench and scan shift on the final netlists
 
-# the final netlists that each level's sign-off run wrote
-BLOCK_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
-BLOCK_TILE_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
+# the final netlists that sign-off's extraction of each level wrote
+BLOCK_TOP_NETLIST ?= $(TOP_EXTRACT)/layout/final.v
+BLOCK_TILE_NETLIST ?= $(TILE_EXTRACT)/layout/final.v
 BLOCK_TILE_CHAINS ?= build/lsc_tile/flow/results/asap7/lsc_tile/base/scan_chains.tsv
 BLOCK_TOP_CHAINS ?= $(REVISION_TOP_RESULTS)/scan_chains.tsv
 BLOCK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -91,8 +91,8 @@ block-scan-shift-bad:
 
 # Each corner's delay file holds the cell and wire delays of both levels, from
 # the parasitics of the top and of the tile at every tile instance.
-BLOCK_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
-BLOCK_TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
+BLOCK_TOP_PARASITICS ?= $(TOP_EXTRACT)/parasitics
+BLOCK_TILE_PARASITICS ?= $(TILE_EXTRACT)/parasitics
 BLOCK_TIMED_CORNERS ?= SS FF
 BLOCK_TIMED_JOBS ?= 3
 BLOCK_TIMED_THREADS ?= 1

@@ -103,6 +103,10 @@ REVB_SIGNOFF = build/signoff/cuphea_lsc_revb
 
 .PHONY: revb-signoff
 
+ifeq ($(REVISION),revb)
+top-extract: $(REVB_NETLIST) $(REVB_STAMP)
+endif
+
 revb-signoff: $(REVB_FINAL)/cuphea_lsc.def $(REVB_FINAL)/cuphea_lsc.gds $(REVB_NETLIST) $(REVB_STAMP)
 	@mkdir -p build/signoff
 	@$(call signoff_pass,signoff/cuphea_lsc_revb.toml,$(REVB_SIGNOFF))

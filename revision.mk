@@ -10,6 +10,7 @@ REVISION_TOP = cuphea_lsc$(addprefix _,$(REVISION))
 REVISION_SUFFIX = $(addprefix -,$(REVISION))
 TOP_SIGNOFF = build/signoff/$(REVISION_TOP)
 TOP_SIGNOFF_CONFIG = signoff/$(REVISION_TOP).toml
+TOP_EXTRACT = build/extract/$(REVISION_TOP)
 
 # The timed runs read the chain file kept in runs/scan for the signed-off
 # layout, which the hand-off compares against, and not the one in the flow's

@@ -4,90 +4,104 @@
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORES ?= 14
-SIGNOFF_MEMORY_GB ?= 40
+SIGNOFF_MEMORY_GB ?= 44
 SIGNOFF_LOGS = build/signoff-logs
 TILE_SIGNOFF = build/signoff/lsc_tile
+TILE_EXTRACT = build/extract/lsc_tile
+EXTRACT_JOBS ?= 4
 
 # Each step with the threads that its make variables pin, its peak memory in
-# GB and the steps that write what it reads. STEP@revb runs as make STEP
-# REVISION=revb. Of the steps that are ready, the one higher in the table
-# starts first, so the flows and sign-off runs come first, then the timed
-# runs, longest first.
+# GB, its minutes on this host (from the release run, rounded up) and the
+# steps that write what it reads. STEP@revb runs as make STEP REVISION=revb.
+# The runner gives each step in turn, down the table, the earliest time at
+# which its threads and memory stay free for its minutes, so the order is
+# that of the longest chain: the flows of both revisions, the extraction of
+# each layout, the timed BIST runs (100 to 110 minutes each), the sign-off
+# runs one after another, then the rest.
 #
 # Peak memory is the largest sum of the resident memory of a step's
 # processes, sampled every 2 s on this host: 15.2 GB for the tile's sign-off,
 # 19.1 GB for the top's at -j 6 and 21.1 GB for revision B's at -j 8, 3.9 GB
 # for a timed bench run, 4.8 GB for a timed shift, 2.6 GB for the delay
-# files and 2.0 GB for a flat timing session, of which three run at once.
+# files, 2.0 GB for a flat timing session, of which three run at once, and
+# 4.5 and 5.7 GB for the extraction of the tile and of the top.
 # The flows' figures come from the Peak memory lines of their logs, and
 # revision B's checks take release 1.0's figures.
 define SIGNOFF_TABLE
-# flows and sign-off runs
-tile-final                             6   2
-tile-signoff                           8  16  tile-final
-tile-views                             4   1  tile-final
-top-final                              8   3  tile-views
-revb-sources                           1   1
-revb-synth                             4   1  revb-sources tile-views top-final
-revb-final                             8   2  top-final revb-synth
-top-signoff                            8  22  top-final tile-views tile-signoff
-revb-signoff                           8  22  revb-final revb-synth revb-sources tile-views tile-signoff
+# flows, and the extraction of each layout
+tile-final                              6   2    2
+tile-views                              4   1    1  tile-final
+top-table-lef                           1   1    1
+top-final                               8   3    4  tile-views top-table-lef
+revb-sources                            1   1    1
+revb-synth                              4   1    1  revb-sources tile-views top-table-lef
+revb-final                              8   2    2  top-final revb-synth
+tile-extract                            4   5    3  tile-final
+top-extract                             4   6    5  top-final tile-views
+top-extract@revb                        4   6    5  revb-final revb-synth revb-sources tile-views
 
-# delay files and timed runs
-block-delays                           1   3  tile-signoff top-signoff
-block-delays@revb                      1   3  tile-signoff revb-signoff
-block-bist-timed-SS-bist               1   4  block-delays tile-signoff top-signoff
-block-bist-timed-FF-bist               1   4  block-delays tile-signoff top-signoff
-block-bist-timed-SS-bist@revb          1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-FF-bist@revb          1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-scan-shift-timed-SS              1   5  block-delays tile-signoff top-signoff
-block-scan-shift-timed-FF              1   5  block-delays tile-signoff top-signoff
-block-scan-shift-timed-SS@revb         1   5  block-delays@revb tile-signoff revb-signoff
-block-scan-shift-timed-FF@revb         1   5  block-delays@revb tile-signoff revb-signoff
-block-scan-shift-timed-bad             1   5  block-delays tile-signoff top-signoff
-block-bist-timed-SS-bist_fault         1   4  block-delays tile-signoff top-signoff
-block-bist-timed-FF-bist_fault         1   4  block-delays tile-signoff top-signoff
-block-bist-timed-SS-bist_fault@revb    1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-FF-bist_fault@revb    1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-SS-table_full@revb    1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-FF-table_full@revb    1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-SS-table              1   4  block-delays tile-signoff top-signoff
-block-bist-timed-FF-table              1   4  block-delays tile-signoff top-signoff
-block-bist-timed-SS-table@revb         1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-FF-table@revb         1   4  block-delays@revb tile-signoff revb-signoff revb-sources
-block-bist-timed-bad                   1   4  block-delays tile-signoff top-signoff
-block-bist-timed-watch-bad             1   4  block-delays tile-signoff top-signoff
-block-delays-bad                       1   1  tile-signoff top-signoff
+# delay files and the timed BIST runs
+block-delays                            1   3    1  tile-extract top-extract
+block-delays@revb                       1   3    1  tile-extract top-extract@revb
+block-bist-timed-SS-bist@revb           1   4  111  block-delays@revb revb-sources
+block-bist-timed-FF-bist@revb           1   4  104  block-delays@revb revb-sources
+block-bist-timed-SS-bist                1   4  107  block-delays
+block-bist-timed-FF-bist                1   4  102  block-delays
+
+# sign-off runs
+tile-signoff                            8  16   19  tile-final
+top-signoff                             8  22   42  top-final tile-views tile-signoff
+revb-signoff                            8  22   42  revb-final revb-synth revb-sources tile-views tile-signoff
+
+# other timed runs, longest first
+block-scan-shift-timed-SS@revb          1   5   20  block-delays@revb
+block-scan-shift-timed-FF@revb          1   5   19  block-delays@revb
+block-scan-shift-timed-SS               1   5   17  block-delays
+block-scan-shift-timed-FF               1   5   17  block-delays
+block-scan-shift-timed-bad              1   5   17  block-delays
+block-bist-timed-SS-table_full@revb     1   4   11  block-delays@revb revb-sources
+block-bist-timed-FF-table_full@revb     1   4   11  block-delays@revb revb-sources
+block-bist-timed-SS-bist_fault@revb     1   4    7  block-delays@revb revb-sources
+block-bist-timed-FF-bist_fault@revb     1   4    7  block-delays@revb revb-sources
+block-bist-timed-SS-bist_fault          1   4    7  block-delays
+block-bist-timed-FF-bist_fault          1   4    6  block-delays
+block-bist-timed-SS-table@revb          1   4    3  block-delays@revb revb-sources
+block-bist-timed-FF-table@revb          1   4    3  block-delays@revb revb-sources
+block-bist-timed-SS-table               1   4    3  block-delays
+block-bist-timed-FF-table               1   4    3  block-delays
+block-bist-timed-bad                    1   4    3  block-delays
+block-bist-timed-watch-bad              1   4    3  block-delays
+block-delays-bad                        1   1    1  tile-extract top-extract
 
 # checks on the final netlists and layouts
-flat-timing                            6   6  tile-signoff top-signoff
-flat-timing@revb                       6   6  tile-signoff revb-signoff
-block-scan-shift                       4   3  tile-final top-final tile-signoff top-signoff
-block-scan-shift@revb                  4   3  tile-final revb-final tile-signoff revb-signoff
-block-bist-netlist                     4   3  tile-signoff top-signoff
-block-bist-netlist@revb                4   3  tile-signoff revb-signoff revb-sources
-tile-scan-shift                        4   1  tile-final
-flat-timing-bad                        2   2  tile-signoff top-signoff
-block-scan-shift-bad                   4   3  tile-final top-final tile-signoff top-signoff
-block-bist-netlist-bad                 4   3  tile-signoff top-signoff
-tile-check-floorplan                   1   1  tile-final
-top-check-floorplan                    1   1  top-final tile-views
-top-check-floorplan@revb               1   1  top-final tile-views revb-final
-vt-share-final                         1   1  tile-signoff top-signoff
-vt-share-final@revb                    1   1  tile-signoff revb-signoff
-fourstate                              4   2
-fourstate-bad                          4   2
-fourstate-netlist                      2   1  tile-final top-final
-fourstate-netlist@revb                 2   1  tile-final revb-synth
-fourstate-netlist-bad                  2   1  tile-final tile-views
+flat-timing                             6   6    1  tile-extract top-extract
+flat-timing@revb                        6   6    2  tile-extract top-extract@revb
+block-scan-shift                        4   3    1  tile-final top-final tile-extract top-extract
+block-scan-shift@revb                   4   3    1  tile-final revb-final tile-extract top-extract@revb
+block-bist-netlist                      4   3    1  tile-extract top-extract
+block-bist-netlist@revb                 4   3    2  tile-extract top-extract@revb revb-sources
+tile-scan-shift                         4   1    1  tile-final
+flat-timing-bad                         2   2    2  tile-extract top-extract
+block-scan-shift-bad                    4   3    1  tile-final top-final tile-extract top-extract
+block-bist-netlist-bad                  4   3    1  tile-extract top-extract
+tile-check-floorplan                    1   1    1  tile-final
+top-check-floorplan                     1   1    1  top-final tile-views
+top-check-floorplan@revb                1   1    1  top-final tile-views revb-final
+vt-share-final                          1   1    1  tile-extract top-extract
+vt-share-final@revb                     1   1    1  tile-extract top-extract@revb
+fourstate                               4   2    1
+fourstate-bad                           4   2    1
+fourstate-netlist                       2   1    1  tile-final top-final
+fourstate-netlist@revb                  2   1    1  tile-final revb-synth
+fourstate-netlist-bad                   2   1    1  tile-final tile-views
 
 # hand-off views
-handoff                                2   2  tile-final tile-views top-final
-handoff@revb                           2   2  handoff revb-final revb-sources
-handoff-bad                            2   2  handoff
+handoff                                 2   2    2  tile-final tile-views top-final
+handoff@revb                            2   2    1  handoff revb-final revb-sources
+handoff-bad                             2   2    1  handoff
 endef
 
-.PHONY: signoff top-signoff vt-share-final
+.PHONY: signoff top-table-lef tile-extract top-extract top-signoff vt-share-final
 
 # The steps run from a script, not from make -j, because make counts jobs
 # rather than threads or memory, and skips a target whose prerequisite
@@ -97,6 +111,32 @@ signoff:
 	@$(PYTHON) scripts/run_steps.py --table SIGNOFF_STEPS --logs $(SIGNOFF_LOGS) \
 	  --cores $(SIGNOFF_CORES) --memory $(SIGNOFF_MEMORY_GB) --make '$(MAKE)' \
 	  $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+# The table abstract is a step of its own, ahead of both syntheses of the top
+# that read it, so that they never write it at the same time.
+top-table-lef: $(TOP_TABLE_LEF)
+
+# Sign-off's parasitics check, run alone, writes the final netlist and the
+# parasitics of a layout in minutes, where the whole run takes up to 40. The
+# timed runs, the scan shift, flat timing and the SLVT share read them from
+# there, so that they need not wait for the whole run. Both runs write the
+# same files, but for the date line of each SPEF.
+tile-extract: $(TILE_FINAL)/lsc_tile.def $(TILE_FINAL)/lsc_tile.gds
+	@mkdir -p build/extract
+	@$(call signoff_extract,signoff/lsc_tile.toml,$(TILE_EXTRACT))
+
+top-extract: $(REVISION_TOP_FINAL)/cuphea_lsc.def $(REVISION_TOP_FINAL)/cuphea_lsc.gds
+	@mkdir -p build/extract
+	@$(call signoff_extract,$(TOP_SIGNOFF_CONFIG),$(TOP_EXTRACT))
+
+# $(call signoff_extract,CONFIG,OUT): a run of the parasitics check alone
+signoff_extract = signoff run $(1) --out $(2) --only parasitics -j $(EXTRACT_JOBS) > $(2).log 2>&1; \
+  status=$$?; cat $(2).log; \
+  verdict=$$(grep -v '^[[:space:]]*$$' $(2).log | tail -n 1); \
+  case "$$verdict" in \
+    "SIGNOFF PARTIAL"*) [ $$status -eq 0 ] && grep -q '^PASS  *parasitics ' $(2).log ;; \
+    *) echo "$(2): no SIGNOFF PARTIAL (exit $$status)"; exit 1 ;; \
+  esac
 
 # $(call signoff_pass,CONFIG,OUT): a whole run that must end in SIGNOFF PASS
 signoff_pass = signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > $(2).log 2>&1; \
@@ -114,6 +154,6 @@ top-signoff: $(REVISION_TOP_FINAL)/cuphea_lsc.def $(REVISION_TOP_FINAL)/cuphea_l
 
 # SLVT share of the final netlists
 vt-share-final:
-	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 $(TILE_SIGNOFF)/layout/final.v
+	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 $(TILE_EXTRACT)/layout/final.v
 	$(PYTHON) scripts/check_vt_share.py --platform $(FLOW_HOME)/platforms/asap7 \
-	  --macro lsc_tile --macro fakeregfile_128x64 $(TOP_SIGNOFF)/layout/final.v
+	  --macro lsc_tile --macro fakeregfile_128x64 $(TOP_EXTRACT)/layout/final.v

@@ -412,14 +412,15 @@ The inputs are make variables:
    * - variable
      - default
    * - ``BLOCK_TOP_NETLIST``
-     - ``build/signoff/top-whole-2/layout/final.v`` once that run exists,
-       otherwise ``build/signoff/top-route/layout/final.v``
+     - ``build/extract/cuphea_lsc/layout/final.v`` (``cuphea_lsc_revb`` with
+       ``REVISION=revb``), written by sign-off's parasitics check run alone
+       (``make top-extract``), the same netlist as the whole run's
    * - ``BLOCK_TILE_NETLIST``
-     - ``build/signoff/tile-full-2/layout/final.v``
+     - ``build/extract/lsc_tile/layout/final.v`` (``make tile-extract``)
    * - ``BLOCK_TILE_CHAINS``
      - ``scan_chains.tsv`` in the tile's flow results folder
    * - ``BLOCK_TOP_CHAINS``
-     - ``build/cuphea_lsc/results/asap7/cuphea_lsc/base/scan_chains.tsv``
+     - ``scan_chains.tsv`` in the results folder of the revision's top
 
 The top's chain file is read only if it exists. Without it, scan ports 32 to
 35 have no chain, are reported as missing and fail the test. The netlist and
@@ -490,9 +491,9 @@ Results of the block test, 4 threads:
      - 14 s
      - chains 8, 9, 23, 32, 33 and 34 fail, chain 35 passes
 
-The block test has the limits of the tile's test without delays. There is no
-timed run of the block, so the scan paths across the tile boundary and
-through the top's clock tree are judged only by sign-off's shift mode. From a
-random start, a flop that the shift never reaches shows a constant instead of
+The block test has the limits of the tile's test without delays. The scan
+paths across the tile boundary and through the top's clock tree are timed by
+sign-off's shift mode and simulated with one corner's delays by
+``make block-scan-shift-timed`` (section Shift test). From a random start, a flop that the shift never reaches shows a constant instead of
 an unknown value. Such a flop still fails the random section and the
 snapshots.

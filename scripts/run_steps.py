@@ -17,10 +17,11 @@ class TableError(Exception):
 
 
 class Step:
-    def __init__(self, name, threads, memory, needs):
+    def __init__(self, name, threads, memory, minutes, needs):
         self.name = name
         self.threads = threads
         self.memory = memory
+        self.seconds = minutes * 60
         self.needs = needs
         self.process = None
         self.log = None
@@ -34,18 +35,19 @@ def read_table(text):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if len(words) < 3:
-            raise TableError(f"line {number} needs a step, its threads and its memory: {line.strip()}")
-        name, threads, memory, *needs = words
+        if len(words) < 4:
+            raise TableError(f"line {number} needs a step, its threads, its memory and its minutes: {line.strip()}")
+        name, threads, memory, minutes, *needs = words
         try:
-            threads, memory = int(threads), float(memory)
+            threads, memory, minutes = int(threads), float(memory), float(minutes)
         except ValueError:
-            raise TableError(f"line {number}: threads must be a whole number and memory a number of GB: {line.strip()}")
-        if threads < 1 or memory < 0:
-            raise TableError(f"line {number}: {name} has {threads} threads and {memory:g} GB")
+            raise TableError(f"line {number}: threads must be a whole number, memory a number of GB and minutes a "
+                             f"number: {line.strip()}")
+        if threads < 1 or memory < 0 or minutes <= 0:
+            raise TableError(f"line {number}: {name} has {threads} threads, {memory:g} GB and {minutes:g} minutes")
         if name in steps:
             raise TableError(f"line {number}: {name} is listed twice")
-        steps[name] = Step(name, threads, memory, needs)
+        steps[name] = Step(name, threads, memory, minutes, needs)
     if not steps:
         raise TableError("the table lists no step")
     for step in steps.values():
@@ -60,6 +62,38 @@ def read_table(text):
             raise TableError("these steps need each other: " + ", ".join(sorted(set(steps) - done)))
         done.update(free)
     return list(steps.values())
+
+
+def ready_to_start(waiting, running, ended, cores, memory, now):
+    """Steps go in the order of the table, each at the earliest time at which its threads and memory are free for
+    its whole estimated run and its needs are estimated to have ended, after the steps above it have been given
+    theirs. Those that can go now are started. A step with a need lower in the table is passed over until that
+    need has started."""
+    booked = [(now, max(step.start + step.seconds, now + 1), step.threads, step.memory) for step in running]
+
+    def fits(start, step):
+        end = start + step.seconds
+        for moment in [start] + [first for first, last, *_ in booked if start < first < end]:
+            threads = step.threads + sum(used for first, last, used, _ in booked if first <= moment < last)
+            gigabytes = step.memory + sum(held for first, last, _, held in booked if first <= moment < last)
+            if threads > cores or gigabytes > memory:
+                return False
+        return True
+
+    finish = {step.name: max(step.start + step.seconds, now + 1) for step in running}
+    chosen = []
+    for step in waiting:
+        if not all(need in ended or need in finish for need in step.needs):
+            continue
+        ready = max([now] + [finish[need] for need in step.needs if need not in ended])
+        for start in sorted({ready} | {last for _, last, *_ in booked if last > ready}):
+            if fits(start, step):
+                break
+        if start == now and all(need in ended for need in step.needs):
+            chosen.append(step)
+        booked.append((start, start + step.seconds, step.threads, step.memory))
+        finish[step.name] = start + step.seconds
+    return chosen
 
 
 def command(make, name):
@@ -113,7 +147,8 @@ def main():
     if args.dry_run:
         for step in steps:
             needs = ", ".join(step.needs) or "nothing"
-            print(f"{step.name}: {threads_text(step.threads)}, {step.memory:g} GB, needs {needs}")
+            print(f"{step.name}: {threads_text(step.threads)}, {step.memory:g} GB, {step.seconds / 60:g} min, "
+                  f"needs {needs}")
             print(f"    {shlex.join(command(make, step.name))}")
         return 0
 
@@ -134,15 +169,7 @@ def main():
     ended = set()
     print(f"{prefix}: {len(steps)} steps on {args.cores} cores and {args.memory:g} GB", flush=True)
     while (waiting or running) and not stopped:
-        # Of the steps that are ready, the one higher in the table starts first. A step that does not fit leaves
-        # its place to a smaller one below it.
-        cores = args.cores - sum(step.threads for step in running)
-        memory = args.memory - sum(step.memory for step in running)
-        for step in list(waiting):
-            if not all(need in ended for need in step.needs):
-                continue
-            if step.threads > cores or step.memory > memory:
-                continue
+        for step in ready_to_start(waiting, running, ended, args.cores, args.memory, time.monotonic() - origin):
             step.start = time.monotonic() - origin
             step.log = os.path.join(args.logs, f"{step.name}.log")
             with open(step.log, "w") as log:
@@ -154,8 +181,6 @@ def main():
                     step.process = None
             waiting.remove(step)
             running.append(step)
-            cores -= step.threads
-            memory -= step.memory
             print(f"{prefix}: {step.name} starts at +{clock(step.start)} "
                   f"({threads_text(step.threads)}, {step.memory:g} GB)", flush=True)
 

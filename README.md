@@ -246,6 +246,7 @@ The views are rebuilt by `make signoff`, or, from the routed databases of
 | `make STEP REVISION=revb` | a check after sign-off (flat timing, the netlist and timed runs, the floorplan, SLVT and four-state checks, `handoff`) on revision B, into build folders of its own |
 | `make tile-synth`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views`, `tile-signoff` | the tile's flow, stage by stage, and its sign-off |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top's flow and its sign-off, which needs the tile's sign-off first |
+| `make tile-extract`, `top-extract` | sign-off's parasitics check alone, which writes the final netlist and parasitics that the checks below read, into `build/extract/` |
 | `make flat-timing`, `block-scan-shift`, `block-bist-netlist`, `tile-scan-shift` | flat timing across the hierarchy and the simulations on the final netlists |
 | `make flat-timing-bad`, `block-scan-shift-bad`, `block-bist-netlist-bad`, `tile-scan-shift-bad` | each of those checks seen to fail on a bad input |
 | `make tile-check-floorplan`, `top-check-floorplan`, `vt-share-final`, `fourstate` | floorplan rules, the SLVT share and the four-state check |
