@@ -106,6 +106,12 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -exit
 # four-state simulation of the RTL from unknown flops, for scripts/fourstate.sh
 FOURSTATE_SIM = $(SIM_EXE) sim --threads $(or $(FOURSTATE_THREADS),4) -nospecify
 
+# The BIST start race bench on the RTL, for bist_race.mk with BIST_RACE_FILES
+# (file list) and BIST_RACE_PLUSARGS set, without delays. The RTL sets no time
+# unit of its own, so it is given the bench's.
+BIST_RACE_SIM = $(SIM_EXE) sim -f $$BIST_RACE_FILES --top lsc_bist_race_tb $$BIST_RACE_PLUSARGS -nospecify \
+  --timescale 1ns/1ps --threads 1 --build-threads 1
+
 # Four-state simulation of the synthesized netlists, for
 # scripts/fourstate_netlist.py with FOURSTATE_FILES, FOURSTATE_TOP and
 # FOURSTATE_PLUSARGS set. It has no -initreg, so every flop of the kit starts
