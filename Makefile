@@ -179,3 +179,4 @@ include signoff.mk
 include flat.mk
 include handoff.mk
 include revb.mk
+include bist_race.mk
