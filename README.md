@@ -165,16 +165,15 @@ steps for 43cc508).
 Open, in both revisions:
 
 - A BIST start from the TAP can meet a copy of `CTRL` that enables tiles in
-  the core on the same edge. `pass_enable` of tiles 2 to 7 then stays high
-  for one to three cycles after the run has started, so those tiles take
-  passes and hold their requests until the run ends, and with the copy one
-  edge earlier the run starts although the start also sets `bist_refused`.
-  Both break the interface manual (section BIST: `lane_ready` low while BIST
-  runs, a start that is not idle is refused). It was found in a simulation
-  of the RTL with the copy forced onto that edge, while revision B's text
-  was written; no bench run covers it, and the released RTL is locked, so a
-  fix needs a new revision. Starts through AHB-Lite cannot meet it, because
-  they wait until the core holds the newest `CTRL`.
+  the core. Run `bist-race-1` (`make bist-race`, `runs/bist-race-1.rst`)
+  sweeps an AHB-Lite write of `CTRL` against a TAP start in steps of 0.1 ns:
+  40 of 801 trials break the interface manual (section BIST), 19 with a run
+  that also sets `bist_refused` and 40 with tiles 2 to 7 raising `lane_ready`
+  and taking up to 12 passes in the first three cycles of the run. Revision B
+  gives the same trials. Starts through AHB-Lite cannot meet it, because they
+  wait until the core holds the newest `CTRL`. The released RTL is locked,
+  so a fix needs a new revision, and the target, which fails, stays out of
+  `make ci` and `make signoff`.
 - `make signoff` took 3 h 54 min for both revisions (`release-2`). Within 14
   threads the five steps of 8 threads run one after another, so the two top
   sign-offs do not overlap, and the timed BIST run of revision B
@@ -186,6 +185,12 @@ Open, in both revisions:
 
 Known weaknesses:
 
+- The block bench allows up to four cycles of `lane_ready` in a BIST run,
+  so it cannot see the second path of the BIST start race (three cycles at
+  most). By reading the RTL, the passes taken in that race may also lose
+  their lane-map writes when the run ends, because the ports' grants reopen
+  one to two cycles before tables 4 to 7 leave BIST; no bench reads a table
+  back after such a run.
 - The netlist simulations without delays start every flop from a random
   value, because the TAP has no reset pin and stays unknown in four-state
   gate simulation; the four-state netlist check loads the TAP's four state
@@ -253,6 +258,7 @@ The views are rebuilt by `make signoff`, or, from the routed databases of
 | `make block-delays`, `block-scan-shift-timed`, `block-bist-timed` | delay files of the block at SS and FF from the final parasitics, and the shift and BIST runs with them; `block-bist-timed-SS-table` and the like run one run at one corner |
 | `make block-delays-bad`, `block-scan-shift-timed-bad`, `block-bist-timed-bad`, `block-bist-timed-watch-bad`, `tile-scan-shift-timed-bad` | each timed run, and the judgement of the watched flop's checks, seen to fail on a bad input |
 | `make fourstate-netlist`, `fourstate-netlist-bad` | the four-state check on the synthesized netlists, and its bad case |
+| `make bist-race` | the BIST start race bench on the RTL (`REVISION=revb` for revision B); it fails on both revisions, a listed miss |
 | `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/` (revision B's block in `build/handoff-revb/`), each read back; broken copies seen to fail |
 
 `make ci` runs the function checks of the top (`signoff run --only
