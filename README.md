@@ -19,11 +19,13 @@ the west edge and the top's logic and tables in the strip east of it.
 
 Release 1.1 is revision B, which adds `STATUS` bit 7 `table_full` and gives
 `ID` and `IDCODE` the revision's values, as an ECO on the routed top of
-release 1.0. Both revisions were rebuilt from one clean clone by `make
-signoff SIGNOFF_OPTIONS=--release` as run `release-2` (`runs/release-2.rst`)
-and are listed side by side below, each figure with the run that made it.
-The release 1.0 column holds what `release-2` gave for release 1.0's
-layouts, which are byte for byte those of `release-1` (commit e352be0); its
+release 1.0. Both revisions were rebuilt from one clean clone of commit
+b57fb87 by `make signoff SIGNOFF_OPTIONS=--release` as run `release-3`
+(`runs/release-3.rst`) and are listed side by side below, each figure with
+the run that made it. `release-3` gave every figure and layout of
+`release-2` (commit d846714, `runs/release-2.rst`) again. The release 1.0
+column holds what they gave for release 1.0's layouts, which are byte for
+byte those of `release-1` (commit e352be0); its
 figures equal `release-1`'s, but for the top's control mutants (16 there,
 17 since the bench run `bist_fault`). `runs/runs.csv` lists the runs and each has a
 record in `runs/`. SS is the slow corner (0.63 V, 100 C), FF the fast one.
@@ -32,31 +34,31 @@ an estimate.
 
 | target | limit | release 1.0 | release 1.1 (revision B) | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | top +50.7 ps, flat +39.2 ps | `release-2` |
-| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | `release-2` |
-| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | the same | `release-2` |
-| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | the same | `release-2` |
-| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | the same trunk and tile | `release-2` (flow reports) |
-| latency, pass to first request | at most 16 cycles | 13 cycles | 13 cycles | `release-2` (bench `latency`) |
-| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | 1,024 cycles | `release-2` (bench `stream`) |
-| L1 port use, workload | at least 99% | 100% | 100% | `release-2` (bench `workload`) |
-| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | the same tile | `release-2` |
-| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized; 259,844 in all levels | 46,686 placed, 119 more than release 1.0; the patched RTL synthesizes to 17,541 | `release-2` |
-| ECO bounds of the plan | cells added 150, removed 10, moved 0, nets routed again 500 | | 119, 0, 0, 299 (one released hold buffer resized) | `release-2` |
-| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | the same | `release-2` |
-| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | the same tile | `release-2` (floorplan check) |
-| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | top 5.0% of 46,686 | `release-2` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | top 1.62% on VDD, 1.57% on VSS | `release-2` |
-| channels between tiles | at most 12 um | 6.21 um | the same | `release-2` (floorplan check) |
-| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | top chains 780 to 792; all 36 shift the same ways | `release-2` |
-| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table and workload runs pass on three seeds without delays, and the BIST, faulty-table and table runs with the routed delays at SS and FF | the same runs and `table_full`, each the same ways | `release-2` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | top 100% (690 lines) and 100% (296 branches) | `release-2` |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 17 | top 29 and 17 | `release-2` |
-| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses, 36 of the tile's 120 and 256 of the top's 1,280, and in LVS of the whole GDS | the same windows and LVS | `release-2` |
+| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | top +50.7 ps, flat +39.2 ps | `release-3` |
+| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | `release-3` |
+| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | the same | `release-3` |
+| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | the same | `release-3` |
+| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | the same trunk and tile | `release-3` (flow reports) |
+| latency, pass to first request | at most 16 cycles | 13 cycles | 13 cycles | `release-3` (bench `latency`) |
+| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | 1,024 cycles | `release-3` (bench `stream`) |
+| L1 port use, workload | at least 99% | 100% | 100% | `release-3` (bench `workload`) |
+| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | the same tile | `release-3` |
+| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized; 259,844 in all levels | 46,686 placed, 119 more than release 1.0; the patched RTL synthesizes to 17,541 | `release-3` |
+| ECO bounds of the plan | cells added 150, removed 10, moved 0, nets routed again 500 | | 119, 0, 0, 299 (one released hold buffer resized) | `release-3` |
+| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | the same | `release-3` |
+| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | the same tile | `release-3` (floorplan check) |
+| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | top 5.0% of 46,686 | `release-3` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD, 0.19% on VSS; top 1.62% on VDD, 1.57% on VSS (bumps on a 50 um checkerboard) | top 1.62% on VDD, 1.57% on VSS | `release-3` |
+| channels between tiles | at most 12 um | 6.21 um | the same | `release-3` (floorplan check) |
+| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786; all 36 shift on the final netlists, without delays and with the routed delays at SS and FF | top chains 780 to 792; all 36 shift the same ways | `release-3` |
+| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table and workload runs pass on three seeds without delays, and the BIST, faulty-table and table runs with the routed delays at SS and FF | the same runs and `table_full`, each the same ways | `release-3` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | top 100% (690 lines) and 100% (296 branches) | `release-3` |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20; top 29 and 17 | top 29 and 17 | `release-3` |
+| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses, 36 of the tile's 120 and 256 of the top's 1,280, and in LVS of the whole GDS | the same windows and LVS | `release-3` |
 
 ## Release 1.1
 
-Release 1.1 is revision B, commit d846714. It adds `STATUS` bit 7
+Release 1.1 is revision B, commit b57fb87. It adds `STATUS` bit 7
 `table_full`, sticky, set in every core cycle in which a tile holds a request
 while its pending-request table has no free entry, and reads `ID` as
 `0x4C534302` and `IDCODE` as `0x2C5A0001` (doc/interface.rst). Ports, the
@@ -81,12 +83,20 @@ new clock sinks) and bounds the ECO's changes by the plan
 (`runs/revb-eco-1.rst`). The plan was reviewed before the ECO was built, and
 the design review's rows E1 to E7 hold its findings.
 
-`make signoff` now builds and signs off release 1.0 and then revision B,
-with independent steps side by side within 14 threads and a memory budget
-(`SIGNOFF_MEMORY_GB`, 40 GB unless given). Run
-`release-2` cloned d846714 into an empty folder and ran `make signoff
-SIGNOFF_OPTIONS=--release SIGNOFF_MEMORY_GB=44`: all 56 steps passed (0 failed) in 3 h 54 min
-(`runs/release-2.rst`).
+`make signoff` builds and signs off release 1.0 and revision B, with
+independent steps side by side within 14 threads and 44 GB
+(`SIGNOFF_CORES`, `SIGNOFF_MEMORY_GB`). Sign-off's parasitics check, run
+alone on each layout in a few minutes, gives the final netlists and
+parasitics that the timed runs and the other checks read, so they start
+before the whole sign-off runs end. Each step is booked at the earliest
+time at which its threads and memory stay free for its minutes, in the
+order of the longest chain. Run `release-3` cloned b57fb87 into an empty
+folder and ran `make signoff SIGNOFF_OPTIONS=--release`: all 60 steps passed
+(0 failed) in 2 h 17 min, against 3 h 54 min for d846714 in `release-2`.
+The timed BIST run of revision B at SS (one simulator thread, 124 min)
+ends it. Commit d846714 was first named as release 1.1; b57fb87 changes
+only how `make signoff` schedules its steps, and its layouts and figures
+are the same.
 
 Signed off: the tile `lsc_tile` and both revisions of the block, each SIGNOFF
 PASS with `--release`, and every check of the project's own on both.
@@ -95,8 +105,9 @@ Closed: the change request and its plan and review; the patches, the ECO
 and its sign-off; the bench run `table_full`, which fails on revision A and
 passes on B; the netlist and timed runs, flat timing, four-state, floorplan
 and SLVT checks and the hand-off views of revision B beside those of release
-1.0; CI, which adds revision B's lock, design and bench checks and passed
-on a clean clone of 9c5c4af (18 steps, none failed, 807 s).
+1.0; `make signoff` for both revisions in 2 h 17 min (`release-3`); CI,
+which adds revision B's lock, design and bench checks and passed on a clean
+clone of 9c5c4af (18 steps, none failed, 807 s).
 
 ## Release 1.0.1
 
@@ -174,14 +185,6 @@ Open, in both revisions:
   wait until the core holds the newest `CTRL`. The released RTL is locked,
   so a fix needs a new revision, and the target, which fails, stays out of
   `make ci` and `make signoff`.
-- `make signoff` took 3 h 54 min for both revisions (`release-2`). Within 14
-  threads the five steps of 8 threads run one after another, so the two top
-  sign-offs do not overlap, and the timed BIST run of revision B
-  (one simulator thread, 111 min at SS) ends the run. Running the two sign-offs at 7 jobs
-  each, with 44 GB, and starting revision B's ECO before release 1.0's
-  sign-off would take about 3 h 05 min, a rough estimate from `release-2`'s
-  step times; that schedule was not run, and the timed BIST run alone would
-  still take 111 min of it.
 
 Known weaknesses:
 
