@@ -201,7 +201,7 @@ fixed in the ECO script or the plan before the ECO's database was built.
        that fails stops the script
      - the ECO run itself; sign-off's equivalence of the final netlist with
        the patched synthesis
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E2
      - the chain search skipped chain registers that it could not find, so
        a new register could join a distant chain register and its clock
@@ -210,7 +210,7 @@ fixed in the ECO script or the plan before the ECO's database was built.
      - a chain row whose register is not found stops the script
      - the ECO run; the shift simulation of all 36 chains on revision B's
        final netlist, without and with delays
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E3
      - the long new wires (SM 1's event to the strip stage, about 250 um)
        reach 640 to 1,120 ps of slew at SS against the kit's 320 ps when
@@ -221,7 +221,7 @@ fixed in the ECO script or the plan before the ECO's database was built.
        while the router's electrical repair buffers the new nets, after a
        first legalization, with 30% slew margin and 120 um of wire at most
      - sign-off's electrical check on revision B
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E4
      - the rewritten chain file numbered every row, where the released file
        gives a lockup latch the position of the register after it, so
@@ -231,7 +231,7 @@ fixed in the ECO script or the plan before the ECO's database was built.
        position
      - the shift simulation of all 36 chains on revision B's final netlist,
        which reads the chain file
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E5
      - the count of moved released cells compared placement states that the
        script had just restored, so it was 0 by construction
@@ -240,7 +240,7 @@ fixed in the ECO script or the plan before the ECO's database was built.
        script stops if one moved
      - the ECO run; sign-off's frozen check (placement) and its goal
        ``cells_moved`` of at most 0
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E6
      - the plan named only ``cmd_mask[7]`` as a new path between clocks,
        but ``cmd_reg`` and ``cmd_write`` now also feed ``status_clear[7]``
@@ -250,14 +250,14 @@ fixed in the ECO script or the plan before the ECO's database was built.
        timed by the 943 ps bound between the clocks and named in sign-off's
        crossing entry for the command registers
      - sign-off's crossings and timing checks on revision B
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
    * - E7
      - the plan's "fourth edge after its cycle" read as ``e+4``, while the
        interface manual and the RTL give ``e+3``
      - low
      - the plan gives ``e+3`` and cites the interface manual
      - bench run ``table_full``
-     - passes (``release-2``)
+     - passes (``release-2``, ``release-3``)
 
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.

@@ -15,8 +15,9 @@ and the top of run ``top-route-47`` (rebuilt identically as
 ``top-route-49``), signed off as runs ``tile-signoff-4`` and
 ``top-signoff-3``. Release 1.0 (commit e352be0, run ``release-1``) rebuilt
 both layouts byte for byte from a clean clone, signed both levels off with
-the release bars and gave the same figures again, and release 1.1 (run
-``release-2``) did so once more beside revision B (section Revision B).
+the release bars and gave the same figures again, and release 1.1 (runs
+``release-2`` and ``release-3``) did so twice more beside revision B
+(section Revision B).
 Every figure names the run that made it. The runs are listed in ``runs/runs.csv``. SS is the slow corner, TT the typical and FF
 the fast one (see Timing views).
 
@@ -617,7 +618,7 @@ of release 1.0. The block's abstract is therefore interchangeable between
 the revisions, and its clock arrivals, port budgets and drop figures move
 by no more than the figures below give.
 
-.. list-table:: Release 1.0 and revision B, both from run ``release-2``
+.. list-table:: Release 1.0 and revision B, both from run ``release-2`` and again from ``release-3``
    :header-rows: 1
    :widths: 40 30 30
 
