@@ -107,7 +107,8 @@ passes on B; the netlist and timed runs, flat timing, four-state, floorplan
 and SLVT checks and the hand-off views of revision B beside those of release
 1.0; `make signoff` for both revisions in 2 h 17 min (`release-3`); CI,
 which adds revision B's lock, design and bench checks and passed on a clean
-clone of 9c5c4af (18 steps, none failed, 807 s).
+clone of b53bb9b (18 steps, none failed, 865 s of steps); the commits after
+it change documents only.
 
 ## Release 1.0.1
 
