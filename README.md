@@ -96,10 +96,14 @@ folder and ran `make signoff SIGNOFF_OPTIONS=--release`: all 60 steps passed
 The timed BIST run of revision B at SS (one simulator thread, 124 min)
 ends it. Commit d846714 was first named as release 1.1; b57fb87 changes
 only how `make signoff` schedules its steps, and its layouts and figures
-are the same.
+are the same. The commits after b57fb87 add the BIST start race bench
+(`make bist-race`, below) and records, and change no RTL, layout or step of
+`make signoff`.
 
 Signed off: the tile `lsc_tile` and both revisions of the block, each SIGNOFF
-PASS with `--release`, and every check of the project's own on both.
+PASS with `--release`, and every check of the project's own that `make
+signoff` runs, on both. The BIST start race bench fails on both (Open,
+below).
 
 Closed: the change request and its plan and review; the patches, the ECO
 and its sign-off; the bench run `table_full`, which fails on revision A and
