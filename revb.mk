@@ -43,17 +43,21 @@ REVB_FLOW = $(TOP_LATE_FLOW) WORK_HOME=$(REVB_WORK)
 REVB_ECO = $(REVB_RESULTS)/5_2_1_route.odb
 REVB_ROUTED = $(REVB_RESULTS)/5_route.odb
 
-# $(call revb_route_eco,FROM,TO,MODE): the top's repair stage on this folder
-revb_route_eco = $(REVB_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/route_eco.tcl) \
-  RUN_LOG_NAME_STEM=$(2)_eco ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) \
-  PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) > $(REVB_WORK)/$(2)_eco.log 2>&1 \
-  || { tail -20 $(REVB_WORK)/$(2)_eco.log; exit 1; }; grep '^route eco' $(REVB_WORK)/$(2)_eco.log
+# $(call eco_route_round,FLOW,WORK,FROM,TO,MODE): the top's repair stage on
+# the work folder of an ECO
+eco_route_round = $(1) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/route_eco.tcl) \
+  RUN_LOG_NAME_STEM=$(4)_eco ECO_FROM=$(3) ECO_TO=$(4) ECO_MODE=$(5) \
+  PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) > $(2)/$(4)_eco.log 2>&1 \
+  || { tail -20 $(2)/$(4)_eco.log; exit 1; }; grep '^route eco' $(2)/$(4)_eco.log
+revb_route_eco = $(call eco_route_round,$(REVB_FLOW),$(REVB_WORK),$(1),$(2),$(3))
 
 .PHONY: revb-eco revb-route revb-final
 
 revb-eco: $(REVB_ECO)
 
-$(REVB_ECO): $(TOP_ROUTED) flow/cuphea_lsc_revb/eco.tcl
+ECO_SCRIPTS = $(addprefix flow/cuphea_lsc/,eco_start.tcl eco_place.tcl eco_finish.tcl)
+
+$(REVB_ECO): $(TOP_ROUTED) flow/cuphea_lsc_revb/eco.tcl $(ECO_SCRIPTS)
 	rm -rf $(REVB_WORK)/results $(REVB_WORK)/logs $(REVB_WORK)/reports $(REVB_WORK)/objects
 	mkdir -p $(REVB_RESULTS)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(REVB_RESULTS)/
@@ -72,27 +76,31 @@ $(REVB_ROUTED): $(REVB_ECO) $(addprefix flow/cuphea_lsc/,route.mk route_eco.tcl 
 
 revb-final: $(REVB_FINAL)/cuphea_lsc.def $(REVB_FINAL)/cuphea_lsc.gds
 
-# $(call revb_report,STAGE,PARASITICS): each mode's timing at both corners
-revb_report = for mode in func bist shift; do \
-    $(REVB_FLOW) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/report_stage.tcl) RUN_LOG_NAME_STEM=$(1)_report_$$mode \
-      REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_PARASITICS=$(2) PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) \
-      > $(REVB_WORK)/$(1)_report_$$mode.log 2>&1 || { tail -20 $(REVB_WORK)/$(1)_report_$$mode.log; exit 1; }; \
-    grep '^$(1)' $(REVB_WORK)/$(1)_report_$$mode.log; \
+# $(call eco_report,FLOW,WORK,STAGE,PARASITICS): each mode's timing at both
+# corners
+eco_report = for mode in func bist shift; do \
+    $(1) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/report_stage.tcl) RUN_LOG_NAME_STEM=$(3)_report_$$mode \
+      REPORT_STAGE=$(3) REPORT_MODE=$$mode REPORT_PARASITICS=$(4) PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) \
+      > $(2)/$(3)_report_$$mode.log 2>&1 || { tail -20 $(2)/$(3)_report_$$mode.log; exit 1; }; \
+    grep '^$(3)' $(2)/$(3)_report_$$mode.log; \
   done
 
-# the worst paths through the ECO's cells in func and shift
-revb_eco_paths = for mode in func shift; do \
-    $(REVB_FLOW) run RUN_SCRIPT=$(abspath flow/cuphea_lsc_revb/report_eco.tcl) RUN_LOG_NAME_STEM=6_final_eco_$$mode \
-      REPORT_MODE=$$mode PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) \
-      > $(REVB_WORK)/6_final_eco_$$mode.log 2>&1 || { tail -20 $(REVB_WORK)/6_final_eco_$$mode.log; exit 1; }; \
-    grep '^eco paths' $(REVB_WORK)/6_final_eco_$$mode.log; \
+# $(call eco_paths,FLOW,WORK,REGISTERS): the worst paths through an ECO's
+# cells and into the registers that it added or changed, in every mode
+eco_paths = for mode in func bist shift; do \
+    $(1) run RUN_SCRIPT=$(abspath flow/cuphea_lsc/report_eco.tcl) RUN_LOG_NAME_STEM=6_final_eco_$$mode \
+      REPORT_MODE=$$mode ECO_REGISTERS='$(3)' PROJECT_SDC_DIR=$(abspath constraints/cuphea_lsc) \
+      > $(2)/6_final_eco_$$mode.log 2>&1 || { tail -20 $(2)/6_final_eco_$$mode.log; exit 1; }; \
+    grep '^eco paths' $(2)/6_final_eco_$$mode.log; \
   done
 
-$(REVB_RESULTS)/6_final.def: $(REVB_ROUTED) flow/cuphea_lsc/final_rc.tcl flow/cuphea_lsc_revb/report_eco.tcl
+REVB_ECO_REGISTERS = *table_full* *status\[7\]* *status_clear\[7\]* *cmd_mask\[7\]*
+
+$(REVB_RESULTS)/6_final.def: $(REVB_ROUTED) flow/cuphea_lsc/final_rc.tcl flow/cuphea_lsc/report_eco.tcl
 	$(REVB_FLOW) do-finish
 	$(REVB_FLOW) do-gds
-	$(call revb_report,6_final,spef)
-	$(call revb_eco_paths)
+	$(call eco_report,$(REVB_FLOW),$(REVB_WORK),6_final,spef)
+	$(call eco_paths,$(REVB_FLOW),$(REVB_WORK),$(REVB_ECO_REGISTERS))
 
 $(REVB_FINAL)/cuphea_lsc.def $(REVB_FINAL)/cuphea_lsc.gds: $(REVB_RESULTS)/6_final.def
 	mkdir -p $(REVB_FINAL)

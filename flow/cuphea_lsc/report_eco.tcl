@@ -12,10 +12,10 @@ foreach corner $::env(CORNERS) {
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
 
-# the new gates and registers, and the released registers whose D input the
-# ECO changed
+# the new gates, and the registers that the ECO added or whose D input it
+# changed
 set new_pins [get_pins -quiet {eco_*/Y}]
-set new_registers [get_cells -quiet {*table_full* *status\[7\]* *status_clear\[7\]* *cmd_mask\[7\]*}]
+set new_registers [get_cells -quiet $::env(ECO_REGISTERS)]
 set report $::env(REPORTS_DIR)/6_final_eco_$::env(REPORT_MODE).rpt
 set handle [open $report w]
 foreach {kind delay corner} [list setup max $slow hold min $fast] {
