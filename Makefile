@@ -179,4 +179,5 @@ include signoff.mk
 include flat.mk
 include handoff.mk
 include revb.mk
+include revc.mk
 include bist_race.mk

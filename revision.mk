@@ -1,10 +1,11 @@
 # revision of the top
 
 # The checks after sign-off read the top of release 1.0 while REVISION is
-# empty, and that of revision B, the ECO of release 1.0's routed top, with
-# REVISION=revb. The tile is the same in both, so tile checks ignore it. Each
+# empty, that of revision B, the ECO of release 1.0's routed top, with
+# REVISION=revb, and that of revision C, the ECO of revision B's, with
+# REVISION=revc. The tile is the same in all, so tile checks ignore it. Each
 # revision's checks write to build folders of their own, named with
-# REVISION_SUFFIX, so that both revisions can be checked at the same time.
+# REVISION_SUFFIX, so that the revisions can be checked at the same time.
 REVISION ?=
 REVISION_TOP = cuphea_lsc$(addprefix _,$(REVISION))
 REVISION_SUFFIX = $(addprefix -,$(REVISION))
@@ -40,6 +41,16 @@ override FOURSTATE_NETLIST_BUILD = build/fourstate-netlist-revb
 # waits for release 1.0's placed DEF, which the top's flow has made by then.
 top-check-floorplan: TOP_PLACED = $(REVISION_TOP_FINAL)/cuphea_lsc.def
 
+else ifeq ($(REVISION),revc)
+REVISION_TOP_RESULTS = build/cuphea_lsc_revc/results/asap7/cuphea_lsc/base
+REVISION_TOP_FINAL = build/cuphea_lsc_revc/final
+REVISION_RTL = build/revc/src/rtl
+REVISION_BENCH = build/revc/src/tb/lsc_tb.sv
+REVISION_BENCH_RUNS = table_full bist_ctrl_start bist_ctrl_end
+FOURSTATE_TOP_NETLIST = build/cuphea_lsc_revc/synth/cuphea_lsc.v
+override FOURSTATE_NETLIST_BUILD = build/fourstate-netlist-revc
+top-check-floorplan: TOP_PLACED = $(REVISION_TOP_FINAL)/cuphea_lsc.def
+
 else
-$(error REVISION is empty for release 1.0 or revb for revision B, not $(REVISION))
+$(error REVISION is empty for release 1.0, revb for revision B or revc for revision C, not $(REVISION))
 endif

@@ -452,3 +452,38 @@ the new ``ID`` and ``IDCODE`` values.
 Revision B is built as an ECO on the routed top of release 1.0, so the tile,
 the pending-request tables, the clock trunk and the floorplan stay those of
 release 1.0. The change is planned in the Revision B ECO plan.
+
+Revision C
+----------
+
+Revision C changes the outcome of a BIST start that reaches the controller
+on the edge on which a copy of ``CTRL`` enables tiles in the core, or one to
+three edges before it, and changes ``ID`` to ``0x4C534303`` and ``IDCODE`` to
+``0x3C5A0001`` (Interface, sections BIST, AHB-Lite registers and Test access
+port). A start on the edge of such a copy or after it is refused without a
+run, and a copy on the edges after an accepted start leaves every
+``lane_ready`` low until the run ends. Release
+1.0 and revision B do not meet these rules in that window (run
+``bist-race-1``). The ports, the other registers, ``STATUS`` bit 7, the
+latency, the throughput, the modes and the tile are those of revision B, and
+so is every other case of BIST, including the length of a run and the edges
+on which ``pt_rd_ready`` and the grants fall and rise.
+
+Two changes in the top give this behaviour.
+
+- The BIST controller decides a start once the tiles have been disabled for
+  eight cycles, and its count of those cycles clears only in the cycle after
+  a tile is enabled. Revision B therefore accepted a start in the cycle of
+  the enable and refused it at the same time. Revision C also requires every
+  enable in the core's copy of ``CTRL`` to be low in the cycle of the
+  decision, so acceptance and refusal are judged from the same state.
+- The strip registers that carry the tile enables from the control block
+  load them only while the controller's ``bist_active`` is low. The BIST
+  hold reaches tile pair ``k`` through ``k + 1`` strip stages and the enable
+  through one, so in revision B an enable copied just after a start reached
+  tiles 2 to 7 before their hold did.
+
+The change adds gates only. No register is added, and the new ``ID`` and
+``IDCODE`` values need none. Revision C is built as an ECO on the routed top
+of revision B, so the tile, the pending-request tables, the clock trunk and
+the floorplan stay those of release 1.0.
