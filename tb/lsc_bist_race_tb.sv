@@ -1,9 +1,11 @@
 `timescale 1ns/1ps
 
 module lsc_bist_race_tb;
+  import lsc_model_pkg::*;
 
   localparam int TILES = 8;
-  localparam int LANES = 8;
+  localparam int ENTRIES = 128;
+  localparam int READ_LATENCY = 4;
 
   // register map and bits
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -30,6 +32,12 @@ module lsc_bist_race_tb;
   localparam real DECIDE_NS = 300.0;
   localparam int RUN_LIMIT = 3000;
   localparam int AHB_WAIT_LIMIT = 64;
+
+  // Full tables hold 4 x 128 IDs behind each port, which reads one a cycle.
+  // The tail after the read-back outlasts the 16-cycle latency bound of a
+  // request, so a request repeated late still shows.
+  localparam int READ_BACK_LIMIT = 4000;
+  localparam int QUIET_TAIL = 40;
 
   // clocks
   real period_ns;
@@ -187,6 +195,7 @@ module lsc_bist_race_tb;
       passes[tile] = 0;
     end
     problems.delete();
+    clear_traffic();
   endfunction
 
   // run monitor
@@ -222,6 +231,239 @@ module lsc_bist_race_tb;
       end
     end
   end
+
+  // passes offered
+  // Every tile shows a new legal pass after each transfer, with lanes in
+  // 16-byte slots of one or two lines and one warp tag. The passes are
+  // numbered across the sweep, because a trial without a run leaves the
+  // tables as the trial before wrote them, and a lost write would otherwise
+  // read back a copy of the right lane map.
+  bit [TILES-1:0] advance;
+  int pass_number [TILES];
+  pass_t shown [TILES];
+
+  function automatic pass_t make_pass(int tile, int number);
+    pass_t pass;
+    int split;
+    int size;
+    int slot;
+    logic [40:0] tag;
+    pass = '0;
+    pass.active = 8'((number * 151 + tile * 43 + 89) % 255 + 1);
+    split = (number * 5 + tile) % 9;
+    tag = {1'b1, 3'(tile), 37'(2 * number)};
+    for (int lane = 0; lane < LANES; lane++) begin
+      size = (number + lane + tile) % 5;
+      slot = (number * 3 + lane) % (16 >> size);
+      pass.addr[lane] = {lane < split ? tag + 41'd1 : tag, 7'(16 * lane + (slot << size))};
+      pass.size[lane] = 3'(size);
+      pass.wtag[lane] = 8'(number + 17 * tile);
+    end
+    return pass;
+  endfunction
+
+  function automatic void show_pass(int tile);
+    shown[tile] = make_pass(tile, pass_number[tile]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_active[LANES*tile + lane] = shown[tile].active[lane];
+      lane_addr[48*(LANES*tile + lane) +: 48] = shown[tile].addr[lane];
+      lane_size[3*(LANES*tile + lane) +: 3] = shown[tile].size[lane];
+      lane_wtag[8*(LANES*tile + lane) +: 8] = shown[tile].wtag[lane];
+    end
+  endfunction
+
+  // traffic record
+  typedef struct {
+    int cycle;
+    logic [9:0] id;
+    logic [63:0] map;
+  } read_t;
+
+  int core_cycle;
+  bit reading;
+  request_t expected [TILES][$];
+  logic [63:0] maps [TILES][ENTRIES];
+  bit outstanding [TILES][ENTRIES];
+  logic [9:0] arrived [2][$];
+  read_t reads [2][$];
+  bit [TILES-1:0] write_before;
+
+  int taken [TILES];
+  int requests [TILES];
+  int maps_read [TILES];
+  int maps_wrong [TILES];
+  string first_wrong [TILES];
+  int extra [TILES];
+  int unlike [TILES];
+  string first_unlike [TILES];
+  int reused [TILES];
+  int held [TILES];
+  int bist_writes [TILES];
+  int foreign_ids;
+  int missing_data;
+  int stray_data;
+
+  function automatic void clear_traffic();
+    reading = 1'b0;
+    advance = '0;
+    write_before = '0;
+    foreign_ids = 0;
+    missing_data = 0;
+    stray_data = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      expected[tile].delete();
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        outstanding[tile][entry] = 1'b0;
+        maps[tile][entry] = 'x;
+      end
+      taken[tile] = 0;
+      requests[tile] = 0;
+      maps_read[tile] = 0;
+      maps_wrong[tile] = 0;
+      first_wrong[tile] = "";
+      extra[tile] = 0;
+      unlike[tile] = 0;
+      first_unlike[tile] = "";
+      reused[tile] = 0;
+      held[tile] = 0;
+      bist_writes[tile] = 0;
+    end
+    for (int sm = 0; sm < 2; sm++) begin
+      arrived[sm].delete();
+      reads[sm].delete();
+    end
+  endfunction
+
+  // passes taken at the next rising edge, and the requests each must give
+  function automatic void offer_passes();
+    request_t given [$];
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (advance[tile]) begin
+        pass_number[tile]++;
+        show_pass(tile);
+      end
+    end
+    advance = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (lane_valid[tile] === 1'b1 && lane_ready[tile] === 1'b1) begin
+        lsc_model::coalesce(shown[tile], given);
+        foreach (given[i])
+          expected[tile].push_back(given[i]);
+        taken[tile]++;
+        advance[tile] = 1'b1;
+      end
+    end
+  endfunction
+
+  // pending-table reads
+  // Data is due in the cycle after edge n+3 for a read taken on edge n, and
+  // an ID is read once, from the cycle after its L1 transfer.
+  function automatic void read_tables();
+    for (int sm = 0; sm < 2; sm++) begin
+      if (reads[sm].size() != 0 && reads[sm][0].cycle == core_cycle) begin
+        read_t read;
+        int tile;
+        read = reads[sm].pop_front();
+        tile = 4 * sm + read.id[8:7];
+        maps_read[tile]++;
+        if (pt_rd_data_valid[sm] !== 1'b1) begin
+          missing_data++;
+        end else if (!$isunknown(read.map) && pt_rd_data[64*sm +: 64] !== read.map) begin
+          if (maps_wrong[tile] == 0)
+            first_wrong[tile] = $sformatf("ID %03h read %016h, expected %016h", read.id, pt_rd_data[64*sm +: 64], read.map);
+          maps_wrong[tile]++;
+        end
+      end else if (pt_rd_data_valid[sm] === 1'b1 || (ready_seen && pt_rd_data_valid[sm] !== 1'b0)) begin
+        stray_data++;
+      end
+
+      pt_rd_valid[sm] = 1'b0;
+      if (reading && arrived[sm].size() != 0) begin
+        logic [9:0] id;
+        id = arrived[sm][0];
+        pt_rd_valid[sm] = 1'b1;
+        pt_rd_id[10*sm +: 10] = id;
+        if (pt_rd_ready[sm] === 1'b1) begin
+          void'(arrived[sm].pop_front());
+          reads[sm].push_back('{core_cycle + READ_LATENCY, id, maps[4*sm + id[8:7]][id[6:0]]});
+          outstanding[4*sm + id[8:7]][id[6:0]] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // L1 transfers at the next rising edge, each against the oldest request
+  // still due from its tile
+  function automatic void take_requests();
+    for (int sm = 0; sm < 2; sm++) begin
+      if (l1_req_valid[sm] === 1'b1 && l1_req_ready[sm] === 1'b1) begin
+        logic [9:0] id;
+        request_t sent;
+        request_t due;
+        int tile;
+        id = l1_req_id[10*sm +: 10];
+        if ($isunknown(id) || id[9] !== 1'(sm)) begin
+          foreign_ids++;
+          continue;
+        end
+        tile = 4 * sm + id[8:7];
+        requests[tile]++;
+        sent = '0;
+        sent.tag = l1_req_tag[41*sm +: 41];
+        sent.sector = l1_req_sector[4*sm +: 4];
+        sent.bytes = l1_req_bytes[128*sm +: 128];
+        sent.wtag = l1_req_wtag[8*sm +: 8];
+        if (expected[tile].size() == 0) begin
+          extra[tile]++;
+          due = sent;
+          due.lanes = 'x;
+        end else begin
+          due = expected[tile].pop_front();
+          if (sent.tag !== due.tag || sent.sector !== due.sector || sent.bytes !== due.bytes || sent.wtag !== due.wtag) begin
+            if (unlike[tile] == 0)
+              first_unlike[tile] = $sformatf("ID %03h tag %011h, expected %011h", id, sent.tag, due.tag);
+            unlike[tile]++;
+          end
+        end
+        if (outstanding[tile][id[6:0]])
+          reused[tile]++;
+        outstanding[tile][id[6:0]] = 1'b1;
+        maps[tile][id[6:0]] = due.lanes;
+        arrived[sm].push_back(id);
+      end
+    end
+  endfunction
+
+  // The RTL probes below watch the strip itself. A request must not wait in
+  // a tile while BIST holds any table pair, and a lane-map write that meets
+  // the BIST multiplexer of its table is lost.
+  function automatic void watch_strip();
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (write_before[tile] && dut.stage_active[tile/2] === 1'b1)
+        bist_writes[tile]++;
+      if ((|dut.stage_active) === 1'b1 && dut.tile_req_valid[tile] === 1'b1)
+        held[tile]++;
+    end
+    for (int tile = 0; tile < TILES; tile++)
+      write_before[tile] = (dut.tile_req_valid[tile] & dut.tile_req_ready[tile]) === 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    core_cycle++;
+    if (watching) begin
+      offer_passes();
+      read_tables();
+      take_requests();
+      watch_strip();
+    end
+  end
+
+  function automatic bit drained();
+    for (int tile = 0; tile < TILES; tile++)
+      if (expected[tile].size() != 0)
+        return 1'b0;
+    return arrived[0].size() == 0 && arrived[1].size() == 0 && reads[0].size() == 0 && reads[1].size() == 0;
+  endfunction
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -402,7 +644,11 @@ module lsc_bist_race_tb;
   bit trial_lane;
   bit trial_lost;
   bit trial_status;
+  bit trial_maps;
+  bit trial_requests;
+  bit trial_held;
   logic [31:0] status;
+  logic [31:0] status_after;
   logic [31:0] bist_status;
 
   task automatic trial(input real offset_ns);
@@ -415,6 +661,7 @@ module lsc_bist_race_tb;
     update_known = 1'b0;
     watching = 1'b1;
     reset_domains();
+    lane_valid = '1;
     tap_reset();
     ahb_write(REG_CTRL, 32'h0);
 
@@ -460,6 +707,21 @@ module lsc_bist_race_tb;
     cycles(4);
     ahb_read(REG_STATUS, status);
     ahb_read(REG_BIST_STATUS, bist_status);
+
+    // table read-back
+    // offers stop first, so that every table drains to empty
+    cycles(1);
+    lane_valid = '0;
+    reading = 1'b1;
+    waited = 0;
+    while (!drained() && waited < READ_BACK_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(QUIET_TAIL);
+    reading = 1'b0;
+    cycles(1);
+    ahb_read(REG_STATUS, status_after);
     watching = 1'b0;
 
     // judgement
@@ -482,6 +744,18 @@ module lsc_bist_race_tb;
     if (!trial_run && bist_status[2:0] !== 3'b000)
       problems.push_back($sformatf("BIST_STATUS reads %08h with no run seen at the ports", bist_status));
     trial_status = problems.size() != 0;
+
+    trial_maps = 1'b0;
+    trial_requests = foreign_ids != 0 || missing_data != 0 || stray_data != 0 || !drained() || status_after[4:0] !== 5'd0;
+    trial_held = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (maps_wrong[tile] != 0 || bist_writes[tile] != 0)
+        trial_maps = 1'b1;
+      if (extra[tile] != 0 || unlike[tile] != 0 || reused[tile] != 0)
+        trial_requests = 1'b1;
+      if (held[tile] != 0)
+        trial_held = 1'b1;
+    end
   endtask
 
   // reporting
@@ -523,6 +797,62 @@ module lsc_bist_race_tb;
     return text;
   endfunction
 
+  function automatic string tile_counts(int counts [TILES], string details [TILES]);
+    string text;
+    text = "";
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (counts[tile] == 0)
+        continue;
+      if (text != "")
+        text = {text, ", "};
+      text = {text, $sformatf("tile %0d %0d", tile, counts[tile])};
+      if (details[tile] != "")
+        text = {text, " (", details[tile], ")"};
+    end
+    return text;
+  endfunction
+
+  function automatic string read_back_report();
+    string text;
+    string none [TILES];
+    string wrong [TILES];
+    int missing [TILES];
+    int unread;
+    text = "";
+    for (int tile = 0; tile < TILES; tile++) begin
+      none[tile] = "";
+      wrong[tile] = maps_wrong[tile] != 0 ? $sformatf("of %0d, first %0s", maps_read[tile], first_wrong[tile]) : "";
+      missing[tile] = expected[tile].size();
+    end
+    unread = arrived[0].size() + arrived[1].size();
+
+    if (tile_counts(maps_wrong, wrong) != "")
+      text = {text, "; lane maps read back wrong: ", tile_counts(maps_wrong, wrong)};
+    if (tile_counts(bist_writes, none) != "")
+      text = {text, "; lane-map writes in a BIST cycle of their table: ", tile_counts(bist_writes, none)};
+    if (tile_counts(held, none) != "")
+      text = {text, "; cycles with a request waiting while BIST holds the strip: ", tile_counts(held, none)};
+    if (tile_counts(missing, none) != "")
+      text = {text, "; requests of taken passes never sent: ", tile_counts(missing, none)};
+    if (tile_counts(extra, none) != "")
+      text = {text, "; requests beyond the passes taken: ", tile_counts(extra, none)};
+    if (tile_counts(unlike, first_unlike) != "")
+      text = {text, "; requests unlike their pass: ", tile_counts(unlike, first_unlike)};
+    if (tile_counts(reused, none) != "")
+      text = {text, "; IDs sent again while outstanding: ", tile_counts(reused, none)};
+    if (foreign_ids != 0)
+      text = {text, $sformatf("; %0d requests with an ID of the other SM", foreign_ids)};
+    if (unread != 0)
+      text = {text, $sformatf("; %0d IDs not read after %0d cycles", unread, READ_BACK_LIMIT)};
+    if (missing_data != 0)
+      text = {text, $sformatf("; %0d reads without data %0d cycles later", missing_data, READ_LATENCY)};
+    if (stray_data != 0)
+      text = {text, $sformatf("; %0d cycles of pt_rd_data_valid without a read due", stray_data)};
+    if (status_after[4:0] !== 5'd0)
+      text = {text, $sformatf("; STATUS reads %08h after the read-back", status_after)};
+    return text;
+  endfunction
+
   // sweep
   real first_ns;
   real last_ns;
@@ -535,7 +865,13 @@ module lsc_bist_race_tb;
   int count_lane;
   int count_lost;
   int count_status;
+  int count_maps;
+  int count_requests;
+  int count_held;
   int count_broken;
+  int total_passes;
+  int total_requests;
+  int total_maps;
 
   initial begin
     if (!$value$plusargs("first_offset_ns=%f", first_ns))
@@ -570,15 +906,10 @@ module lsc_bist_race_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    // one legal pass held on every tile: eight aligned words of one line
-    lane_valid = '1;
+    lane_valid = '0;
     for (int tile = 0; tile < TILES; tile++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_active[LANES*tile + lane] = 1'b1;
-        lane_addr[48*(LANES*tile + lane) +: 48] = {41'h1_0000_0100 + 41'(tile), 7'(4 * lane)};
-        lane_size[3*(LANES*tile + lane) +: 3] = 3'd2;
-        lane_wtag[8*(LANES*tile + lane) +: 8] = 8'(tile);
-      end
+      pass_number[tile] = 0;
+      show_pass(tile);
     end
     l1_req_ready = 2'b11;
     pt_rd_valid = 2'b00;
@@ -608,11 +939,20 @@ module lsc_bist_race_tb;
 
       count_run += trial_run;
       count_refused += trial_refused;
-      count_clean_run += trial_run && !trial_refused && !trial_lane && !trial_status;
+      count_clean_run += trial_run && !trial_refused && !trial_lane && !trial_status && !trial_maps && !trial_requests
+                         && !trial_held;
       count_run_refused += trial_run && trial_refused;
       count_lane += trial_lane;
       count_lost += trial_lost;
       count_status += trial_status;
+      count_maps += trial_maps;
+      count_requests += trial_requests;
+      count_held += trial_held;
+      for (int tile = 0; tile < TILES; tile++) begin
+        total_passes += taken[tile];
+        total_requests += requests[tile];
+        total_maps += maps_read[tile];
+      end
 
       kinds = "";
       if (trial_run && trial_refused)
@@ -623,6 +963,7 @@ module lsc_bist_race_tb;
         kinds = {kinds, "; neither a run nor bist_refused"};
       foreach (problems[i])
         kinds = {kinds, "; ", problems[i]};
+      kinds = {kinds, read_back_report()};
       if (kinds != "") begin
         count_broken++;
         $display("offset %0.2f ns%0s", offset_ns, kinds);
@@ -631,10 +972,12 @@ module lsc_bist_race_tb;
 
     $display("bist race: %0d trials, %0d runs, %0d refused, %0d clean runs; run and refused %0d, lane_ready in run %0d, neither %0d, other %0d",
              trials, count_run, count_refused, count_clean_run, count_run_refused, count_lane, count_lost, count_status);
+    $display("bist race: read-back of %0d passes, %0d requests, %0d lane maps; lane map lost or wrong %0d, request lost or repeated %0d, request held through a run %0d",
+             total_passes, total_requests, total_maps, count_maps, count_requests, count_held);
     if (count_broken == 0) begin
       $display("bist race: PASS");
     end else begin
-      $display("bist race: FAIL (%0d of %0d trials break the interface manual)", count_broken, trials);
+      $display("bist race: FAIL (%0d of %0d trials fail)", count_broken, trials);
       $error("BIST start race");
     end
     $finish;
