@@ -69,3 +69,5 @@ revb-flat-1,both,483b2f6,flat timing of revision B with the tiles in every mode 
 release-2,both,d846714,make signoff SIGNOFF_OPTIONS=--release SIGNOFF_MEMORY_GB=44 from a clean clone for release 1.0 and revision B: 56 steps and 0 failed in 3 h 54 min; SIGNOFF PASS at every level and revision with the release bars; layouts equal byte for byte to release-1 and revb-eco-5,+42.9 tile / +49.8 top / +50.7 revision B / +38.4 and +39.2 flat,0,+5.8 tile / +9.5 top / +9.5 revision B / +9.1 flat,0,0,10774 / 125550,release-2.rst
 bist-race-1,cuphea_lsc,bbfe122,RTL bench bist-race (TAP BIST start against a CTRL write, offsets -60 to +20 ns in 0.1 ns steps): FAIL, 40 of 801 trials break the interface manual (19 runs with bist_refused set; 40 with lane_ready high in the first three cycles of a run); revision B the same,,,,,,,bist-race-1.rst
 release-3,both,b57fb87,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.0 and revision B with the extraction steps and the booking step runner: 60 steps and 0 failed in 2 h 17 min; SIGNOFF PASS at every level and revision with the release bars; layouts and sign-off figures equal to release-2,+42.9 tile / +49.8 top / +50.7 revision B / +38.4 and +39.2 flat,0,+5.8 tile / +9.5 top / +9.5 revision B / +9.1 flat,0,0,10774 / 125550,release-3.rst
+bist-race-2,cuphea_lsc,4fbfc56,RTL bench bist-race with every table read back after each trial: FAIL at seed 1 with 40 of 801 trials (19 runs with bist_refused set; 40 with lane_ready in the run and their requests held through it) as in bist-race-1; 541718 lane maps read back and none lost or wrong; revision B the same and 40 and 39 of 801 at seeds 2 and 3 with none lost,,,,,,,bist-race-2.rst
+bist-race-2-revc,cuphea_lsc-revc,4fbfc56,RTL bench bist-race with every table read back after each trial at seeds 1 to 3: PASS; 0 of 801 trials fail at each seed; 553527 / 548051 / 550967 lane maps read back and none lost or wrong; no request held through a run,,,,,,,bist-race-2.rst
