@@ -7,14 +7,14 @@ CI_BUILD := $(shell realpath -m build)
 CI_LOGS = $(CI_BUILD)/ci-logs
 CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
 
-CI_STEPS = ci-function ci-function-revb \
+CI_STEPS = ci-function ci-function-revb ci-function-revc ci-bist-race-revc \
   tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
   ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad \
   fourstate-netlist fourstate-netlist-bad
 
-.PHONY: ci ci-steps ci-function ci-function-revb ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
+.PHONY: ci ci-steps ci-function ci-function-revb ci-function-revc ci-bist-race-revc ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
 
 # Every step runs, whatever failed before it, and each leaves a log and a
@@ -60,6 +60,14 @@ CI_REVB_CHECKS ?= lock,design,bench
 
 ci-function-revb: revb-sources
 	@$(call ci_signoff,signoff/cuphea_lsc_revb.toml,build/signoff/ci-function-revb,--only $(CI_REVB_CHECKS))
+
+# revision C's sources are revision B's with its own patches, and its BIST
+# start race bench must pass
+ci-function-revc: revc-sources
+	@$(call ci_signoff,signoff/cuphea_lsc_revc.toml,build/signoff/ci-function-revc,--only $(CI_REVB_CHECKS))
+
+ci-bist-race-revc:
+	$(MAKE) --no-print-directory bist-race REVISION=revc
 
 # placed tile
 

@@ -1,6 +1,6 @@
 # release: every level from a clean checkout to GDS, the sign-off of each,
 # and the project's own checks on the final netlists and layouts, for
-# release 1.0 and revision B
+# release 1.0 and revisions B and C
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORES ?= 14
@@ -12,7 +12,10 @@ EXTRACT_JOBS ?= 4
 
 # Each step with the threads that its make variables pin, its peak memory in
 # GB, its minutes on this host (from the release run, rounded up) and the
-# steps that write what it reads. STEP@revb runs as make STEP REVISION=revb.
+# steps that write what it reads. STEP@revb runs as make STEP REVISION=revb,
+# and STEP@revc as make STEP REVISION=revc. Revision C's steps take revision
+# B's figures until a release run measures them, and its two new timed runs
+# the bist run's minutes scaled by their simulated time.
 # The runner gives each step in turn, down the table, the earliest time at
 # which its threads and memory stay free for its minutes, so the order is
 # that of the longest chain: the flows of both revisions, the extraction of
@@ -36,13 +39,24 @@ top-final                               8   3    4  tile-views top-table-lef
 revb-sources                            1   1    1
 revb-synth                              4   1    1  revb-sources tile-views top-table-lef
 revb-final                              8   2    2  top-final revb-synth
+revc-sources                            1   1    1  revb-sources
+revc-synth                              4   1    1  revc-sources tile-views top-table-lef
+revc-final                              8   2    2  revb-final revc-synth
 tile-extract                            4   5    3  tile-final
 top-extract                             4   6    5  top-final tile-views
 top-extract@revb                        4   6    5  revb-final revb-synth revb-sources tile-views
+top-extract@revc                        4   6    5  revc-final revc-synth revc-sources tile-views
 
 # delay files and the timed BIST runs
 block-delays                            1   3    1  tile-extract top-extract
 block-delays@revb                       1   3    1  tile-extract top-extract@revb
+block-delays@revc                       1   3    1  tile-extract top-extract@revc
+block-bist-timed-SS-bist@revc           1   4  111  block-delays@revc revc-sources
+block-bist-timed-FF-bist@revc           1   4  104  block-delays@revc revc-sources
+block-bist-timed-SS-bist_ctrl_end@revc  1   4   55  block-delays@revc revc-sources
+block-bist-timed-FF-bist_ctrl_end@revc  1   4   52  block-delays@revc revc-sources
+block-bist-timed-SS-bist_ctrl_start@revc 1  4   50  block-delays@revc revc-sources
+block-bist-timed-FF-bist_ctrl_start@revc 1  4   47  block-delays@revc revc-sources
 block-bist-timed-SS-bist@revb           1   4  111  block-delays@revb revb-sources
 block-bist-timed-FF-bist@revb           1   4  104  block-delays@revb revb-sources
 block-bist-timed-SS-bist                1   4  107  block-delays
@@ -52,19 +66,28 @@ block-bist-timed-FF-bist                1   4  102  block-delays
 tile-signoff                            8  16   19  tile-final
 top-signoff                             8  22   42  top-final tile-views tile-signoff
 revb-signoff                            8  22   42  revb-final revb-synth revb-sources tile-views tile-signoff
+revc-signoff                            8  22   42  revc-final revc-synth revc-sources tile-views tile-signoff
 
 # other timed runs, longest first
+block-scan-shift-timed-SS@revc          1   5   20  block-delays@revc
+block-scan-shift-timed-FF@revc          1   5   19  block-delays@revc
 block-scan-shift-timed-SS@revb          1   5   20  block-delays@revb
 block-scan-shift-timed-FF@revb          1   5   19  block-delays@revb
 block-scan-shift-timed-SS               1   5   17  block-delays
 block-scan-shift-timed-FF               1   5   17  block-delays
 block-scan-shift-timed-bad              1   5   17  block-delays
+block-bist-timed-SS-table_full@revc     1   4   11  block-delays@revc revc-sources
+block-bist-timed-FF-table_full@revc     1   4   11  block-delays@revc revc-sources
 block-bist-timed-SS-table_full@revb     1   4   11  block-delays@revb revb-sources
 block-bist-timed-FF-table_full@revb     1   4   11  block-delays@revb revb-sources
+block-bist-timed-SS-bist_fault@revc     1   4    7  block-delays@revc revc-sources
+block-bist-timed-FF-bist_fault@revc     1   4    7  block-delays@revc revc-sources
 block-bist-timed-SS-bist_fault@revb     1   4    7  block-delays@revb revb-sources
 block-bist-timed-FF-bist_fault@revb     1   4    7  block-delays@revb revb-sources
 block-bist-timed-SS-bist_fault          1   4    7  block-delays
 block-bist-timed-FF-bist_fault          1   4    6  block-delays
+block-bist-timed-SS-table@revc          1   4    3  block-delays@revc revc-sources
+block-bist-timed-FF-table@revc          1   4    3  block-delays@revc revc-sources
 block-bist-timed-SS-table@revb          1   4    3  block-delays@revb revb-sources
 block-bist-timed-FF-table@revb          1   4    3  block-delays@revb revb-sources
 block-bist-timed-SS-table               1   4    3  block-delays
@@ -76,10 +99,14 @@ block-delays-bad                        1   1    1  tile-extract top-extract
 # checks on the final netlists and layouts
 flat-timing                             6   6    1  tile-extract top-extract
 flat-timing@revb                        6   6    2  tile-extract top-extract@revb
+flat-timing@revc                        6   6    2  tile-extract top-extract@revc
 block-scan-shift                        4   3    1  tile-final top-final tile-extract top-extract
 block-scan-shift@revb                   4   3    1  tile-final revb-final tile-extract top-extract@revb
+block-scan-shift@revc                   4   3    1  tile-final revc-final tile-extract top-extract@revc
 block-bist-netlist                      4   3    1  tile-extract top-extract
 block-bist-netlist@revb                 4   3    2  tile-extract top-extract@revb revb-sources
+block-bist-netlist@revc                 4   3    2  tile-extract top-extract@revc revc-sources
+bist-race@revc                          1   1    3  revc-sources
 tile-scan-shift                         4   1    1  tile-final
 flat-timing-bad                         2   2    2  tile-extract top-extract
 block-scan-shift-bad                    4   3    1  tile-final top-final tile-extract top-extract
@@ -87,17 +114,21 @@ block-bist-netlist-bad                  4   3    1  tile-extract top-extract
 tile-check-floorplan                    1   1    1  tile-final
 top-check-floorplan                     1   1    1  top-final tile-views
 top-check-floorplan@revb                1   1    1  top-final tile-views revb-final
+top-check-floorplan@revc                1   1    1  top-final tile-views revc-final
 vt-share-final                          1   1    1  tile-extract top-extract
 vt-share-final@revb                     1   1    1  tile-extract top-extract@revb
+vt-share-final@revc                     1   1    1  tile-extract top-extract@revc
 fourstate                               4   2    1
 fourstate-bad                           4   2    1
 fourstate-netlist                       2   1    1  tile-final top-final
 fourstate-netlist@revb                  2   1    1  tile-final revb-synth
+fourstate-netlist@revc                  2   1    1  tile-final revc-synth
 fourstate-netlist-bad                   2   1    1  tile-final tile-views
 
 # hand-off views
 handoff                                 2   2    2  tile-final tile-views top-final
 handoff@revb                            2   2    1  handoff revb-final revb-sources
+handoff@revc                            2   2    1  handoff revc-final revc-sources
 handoff-bad                             2   2    1  handoff
 endef
 
