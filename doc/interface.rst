@@ -3,12 +3,14 @@ Interface
 
 This manual defines what cuphea-lsc shows at its ports and registers. It is
 complete enough to verify the block from, and it is the reference that the
-model in ``model/`` follows. It covers revision A (release 1.0) and
-revision B, which differ only in ``STATUS`` bit 7 and in the values of ``ID``
-and ``IDCODE``. Times are in core clock cycles unless a unit is
-given. A transfer on a valid/ready interface happens on a rising edge of the
-interface's clock at which valid and ready are both high. The cycle that ends
-with that edge is the transfer's cycle.
+model in ``model/`` follows. It covers revision A (release 1.0), revision B
+and revision C. Revision B adds ``STATUS`` bit 7, revision C keeps it and
+changes only the outcome of a BIST start that meets a copy of ``CTRL``
+(section BIST), and each revision has its own values of ``ID`` and
+``IDCODE``. Times are in core clock cycles unless a unit is given. A transfer
+on a valid/ready interface happens on a rising edge of the interface's clock
+at which valid and ready are both high. The cycle that ends with that edge is
+the transfer's cycle.
 
 Block ports
 -----------
@@ -274,13 +276,14 @@ whose ``lane_active`` bit is 0 are never checked.
 Pass acceptance
 ~~~~~~~~~~~~~~~
 
-``lane_ready[t]`` is high when tile ``t`` can take a pass. It is low while
-the core is in reset and for a few cycles after, while tile ``t`` is disabled
-by ``CTRL.tile_enable[t]``, while BIST runs, while the qualified scan enable
-is high, and while the tile's input skid register is full. The skid fills when
-the tile's pipeline holds in the cycle of a transfer, so ``lane_ready`` can
-fall for a cycle or more under back pressure. Disabling a tile stops new passes
-only. Passes already taken drain normally.
+``lane_ready[t]`` is high when tile ``t`` can take a pass. It is low while the
+core is in reset and for a few cycles after, while tile ``t`` is disabled by
+``CTRL.tile_enable[t]``, during a BIST run and until edge ``r + t/2`` after it
+(section BIST), while the qualified scan enable is high, and while the tile's
+input skid register is full. The skid fills when the tile's pipeline holds in
+the cycle of a transfer, so ``lane_ready`` can fall for a cycle or more under
+back pressure. Disabling a tile stops new passes only. Passes already taken
+drain normally.
 
 Requests
 --------
@@ -299,17 +302,16 @@ edge after the edge that takes the read that frees it, so after a read taken
 on edge ``n`` the tile has a free entry in the cycle that follows edge ``n+2``.
 A table can therefore be full while up to two of its tile's granted requests
 still wait in the SM's L1 queue, with 126 of its IDs seen on the L1 port. In
-revision B,
-``STATUS.table_full`` is set by every core cycle in which a tile holds a
-request while its table has no free entry. A cycle with this condition that
-ends on edge ``e`` sets the bit on edge ``e+3``. A read of a free entry taken
-on edge ``n`` is checked in the cycle that ends on edge ``n+1`` and sets
-``pt_free_read`` on edge ``n+4``, with the same delay, so a ``STATUS`` read
-sees ``table_full`` on the same terms as the other bits. A tile that waits
-only for room in the SM's L1 queue or for the SM's grant, with a free entry in
-its table, does not set the bit. A BIST run never sets it, because a run
-starts with every entry free and no grant or read changes the free lists while
-it runs.
+revisions B and C, ``STATUS.table_full`` is set by every core cycle in which a
+tile holds a request while its table has no free entry. A cycle with this
+condition that ends on edge ``e`` sets the bit on edge ``e+3``. A read of a
+free entry taken on edge ``n`` is checked in the cycle that ends on edge
+``n+1`` and sets ``pt_free_read`` on edge ``n+4``, with the same delay, so a
+``STATUS`` read sees ``table_full`` on the same terms as the other bits. A
+tile that waits only for room in the SM's L1 queue or for the SM's grant, with
+a free entry in its table, does not set the bit. A BIST run never sets it,
+because a run starts with every entry free and no grant or read changes the
+free lists while it runs.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -336,8 +338,12 @@ exactly one data cycle, in the order of the reads, unless a core reset comes
 first. A read of an outstanding ID returns its lane map and frees the entry.
 
 ``pt_rd_ready[s]`` is low while the core is in reset and for a few cycles
-after, while BIST runs, and while the qualified scan enable is high. Otherwise
-it is high, so each SM can read once a cycle.
+after, from three edges after BIST ``running`` rises to three edges after
+it falls (edges ``f`` and ``r`` of section BIST), and while the qualified scan
+enable is high. Otherwise it is high, so each SM can read once a cycle. A read
+taken in the first edges of a run, before ``pt_rd_ready`` falls, returns all
+zeros like the reads of free entries and of other SMs' IDs below, because
+every entry is free when a run starts.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +395,8 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
      - ``ID``
      - RO
      - fabric
-     - ``0x4C534301`` in revision A and ``0x4C534302`` in revision B
+     - ``0x4C534301`` in revision A, ``0x4C534302`` in revision B and
+       ``0x4C534303`` in revision C
    * - 0x004
      - ``CTRL``
      - RW
@@ -453,9 +460,9 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
    * - 7
      - ``table_full``
      - a core cycle in which a tile holds a request while its table has no
-       free entry (section Requests), in revision B
+       free entry (section Requests), in revisions B and C
 
-Bit 7 exists in revision B only. In revision A it reads 0 and writes to it
+Bit 7 exists in revisions B and C. In revision A it reads 0 and writes to it
 are ignored.
 
 Writing 1 to a ``STATUS`` bit clears it. A bit set in the same core cycle as
@@ -479,7 +486,8 @@ BIST runs a march test over all eight pending-request tables together at the
 core clock, with the elements up (write 0), up (read 0, write 1), up (read 1,
 write 0), down (read 0, write 1), down (read 1, write 0), up (read 0), where 0
 and 1 are all-zero and all-one words. A table fails when any read differs from
-the expected word. A run takes about 1,300 core cycles.
+the expected word. A run takes 1,310 core cycles, from the edge on which
+``running`` rises to the edge on which it falls.
 
 A start comes from AHB (``BIST_CTRL`` bit 0) or from the TAP (instruction
 ``BIST``). Each crosses into the core as a level request with acknowledge.
@@ -497,22 +505,273 @@ A start comes from AHB (``BIST_CTRL`` bit 0) or from the TAP (instruction
      - no run; ``bist_refused`` is set
    * - start while BIST runs
      - no effect on the run; ``bist_ignored`` is set
-   * - starts from AHB and the TAP in the same core cycle
-     - one run, and neither bit is set
    * - TAP start request already high when the core reset ends
      - acknowledged without a run; a start needs a request that rises after
        the core has seen it low
 
-The block is idle when every ``CTRL.tile_enable`` bit in the core is 0, no
-tile holds a pass or a request, both L1 ports are empty, every table's entries
-are free and no pending-table read is in flight. While BIST runs,
-``lane_ready``, the grants to the tiles and ``pt_rd_ready`` are low. A new run
-clears ``fail`` and ``table_fail``. They read 0 in ``BIST_STATUS`` while
-``running`` is 1, except in the run's last core cycle, in which they take the
-run's result. One cycle later ``running`` falls and ``done`` rises. They keep
-the result until the next run starts or the core reset. The table contents
-after a run are unspecified, which no read can see, because every entry is
-free.
+The block is idle when every ``CTRL.tile_enable`` bit in the core has been 0
+for at least eight cycles, no tile holds a pass or a request, both L1 ports
+are empty, every table's entries are free and no pending-table read is in
+flight. The ports follow a run a few edges late. ``lane_ready`` is already
+low when a run starts, because every tile has been disabled for eight cycles,
+and rises only after the run. ``pt_rd_ready`` and the grants to the tiles
+fall three edges after ``running`` rises and rise three edges after it falls,
+so reads can still be taken in the run's first cycles. Subsection Start timing
+gives the exact windows. A copy of ``CTRL`` that reaches the core during a
+run is kept, and the tiles that it enables take passes only after the run.
+A new run clears ``fail`` and ``table_fail``. They read 0 in ``BIST_STATUS``
+while ``running`` is 1, except in the run's last core cycle, in which they
+take the run's result. One cycle later ``running`` falls and ``done`` rises.
+They keep the result until the next run starts or the core reset. The table
+contents after a run are unspecified, which no read can see, because every
+entry is free.
+
+Start timing
+~~~~~~~~~~~~
+
+The cycles below are those of revision C, counted in core clock edges. Edge
+``s`` is the edge on which a start, after its synchronizer, reaches the BIST
+controller, and edge ``c`` is the edge on which the core's copy of ``CTRL``
+changes. A run begins on edge ``a``, on which ``running`` rises, and ends on
+edge ``e``, on which ``running`` falls and ``done`` rises. The ports show the
+run between edges ``f = a + 3`` and ``r = e + 3``.
+
+.. list-table:: Outputs during a run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - output
+     - falls on
+     - rises on
+   * - ``pt_rd_ready``, both ports
+     - ``f``
+     - ``r``
+   * - grants to the tiles
+     - ``f``
+     - ``r``
+   * - ``lane_ready`` of tiles ``2k`` and ``2k + 1``
+     - before ``a``, because every tile is disabled when a start is accepted
+     - ``r + k`` at the earliest (subsection End of a run)
+
+The controller decides a start in the cycle after edge ``s``, from the core's
+copy of ``CTRL`` in that cycle and from the idle state of the block in the
+cycle after edge ``s - 3``. Acceptance and refusal are judged from this one
+state, so a start is never both accepted and refused. An accepted start runs
+from ``a = s + 1``, and a refused start sets ``bist_refused`` on edge
+``s + 2``. A start that finds every tile disabled, but for fewer than eight
+cycles since the copy that disabled the last tile on edge ``c``, waits. It is
+decided in the cycle after edge ``c + 8`` and then runs from ``c + 9`` or sets
+``bist_refused`` on ``c + 10``.
+
+A pending-table read taken on edge ``n`` is in flight until its data cycle
+after edge ``n + 3``. A read taken on an edge from ``s - 6`` to ``s - 3``
+therefore makes the block not idle for a start on ``s``, and one taken on
+``s - 2`` or later does not affect the decision. When the start is accepted,
+every entry is free, so a read taken on an edge from ``s - 2`` to ``f`` is a
+read of a free entry or of another SM's ID. It returns ``pt_rd_data_valid``
+in the cycle after edge ``n + 3`` with all-zero data, sets ``pt_free_read``
+or ``pt_foreign_read`` on edge ``n + 4``, frees nothing and does not change
+the run or its result.
+
+The first table covers a copy that enables a tile after every tile has been
+disabled for at least eight cycles, with the block idle. The second covers a
+copy that disables the last enabled tile, with the block idle, and a copy
+that enables a tile again while the start waits.
+
+.. list-table:: Start against a copy that enables a tile
+   :header-rows: 1
+   :widths: 24 22 24 30
+
+   * - copy on edge ``c``
+     - outcome
+     - status bit
+     - ``lane_ready`` of the enabled tiles
+   * - ``s - 2``, ``s - 1`` or earlier
+     - no run
+     - ``bist_refused`` on ``s + 2``
+     - rises on ``c + 3``
+   * - ``s``, the edge of the start
+     - no run
+     - ``bist_refused`` on ``s + 2``
+     - rises on ``c + 3``
+   * - ``s + 1`` or ``s + 2``
+     - run from ``s + 1``
+     - none
+     - low until after the run (subsection End of a run)
+   * - from ``s + 3`` to ``e``
+     - no effect on the run
+     - none
+     - low until after the run
+
+.. list-table:: Start against a copy that disables the last tile
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - copies
+     - outcome
+     - status bit
+     - ``lane_ready``
+   * - disabling copy on ``s - 8`` or earlier
+     - run from ``s + 1``
+     - none
+     - low from ``c + 3``
+   * - disabling copy on ``c`` from ``s - 7`` to ``s``
+     - the start waits, run from ``c + 9``
+     - none
+     - low from ``c + 3``
+   * - as above, then an enabling copy on ``c2`` up to ``s``
+     - no run
+     - ``bist_refused`` on ``s + 2``
+     - rises on ``c2 + 3``
+   * - as above, then an enabling copy on ``c2`` from ``s + 1`` to ``c + 8``
+     - no run
+     - ``bist_refused`` on ``c2 + 2``
+     - rises on ``c2 + 3``
+   * - as above, then an enabling copy on ``c2 = c + 9`` or later
+     - run from ``c + 9``
+     - none
+     - low until after the run
+   * - disabling copy on ``s + 1`` or later
+     - no run
+     - ``bist_refused`` on ``s + 2``
+     - falls on ``c + 3``
+
+With the block not idle, the rows of this table that give a run give no run
+instead, and ``bist_refused`` is set on ``s + 2``, or on ``c + 10`` for a
+start that waited.
+
+The end of a core reset restarts the count of disabled cycles in the same way
+as a copy that disables the last tile on edge ``R``, the edge on which the
+core leaves reset. ``R`` is the second rising edge of ``clk`` after ``rst_n``
+rises. The core's copy of ``CTRL`` is 0 from the reset, so a start waits
+until ``R + 8`` and runs from ``R + 9`` at the earliest. A TAP start reaches
+the controller on ``R + 2`` at the earliest, and a TAP request that the core
+already sees high on edge ``R`` is acknowledged without a run. The fabric
+then sends ``CTRL`` again (section Configuration). A non-zero ``CTRL`` lands
+as an enabling copy on ``R + 7``, ``R + 8`` or ``R + 9``, depending on the
+phase of ``hclk``, so a TAP start on an edge from ``R + 2`` to ``R + 8`` has
+one of two outcomes.
+
+.. list-table:: TAP start after a core reset with a non-zero ``CTRL``
+   :header-rows: 1
+   :widths: 26 24 26 24
+
+   * - copy after the reset
+     - outcome
+     - status bit
+     - ``lane_ready`` of the enabled tiles
+   * - on ``c2 = R + 7`` or ``R + 8``
+     - no run
+     - ``bist_refused`` on ``c2 + 2``, or on ``s + 2`` for a start after
+       ``c2``
+     - rises on ``c2 + 3``
+   * - on ``c2 = R + 9``
+     - run from ``R + 9``
+     - none
+     - low until after the run
+
+With ``CTRL`` 0 the copy changes nothing, and a TAP start from ``R + 2`` to
+``R + 8`` runs from ``R + 9``. With a non-zero ``CTRL``, a start on ``R + 9``
+or later meets the copy as in the first table. An AHB-Lite access to a core
+register while the fabric sees the core in reset ends with an ERROR response
+(section Resets), and a later AHB-Lite start waits for the copy, so it is
+decided on the ``CTRL`` sent after the reset.
+
+When a start from each source reaches the controller, the first on edge
+``s1`` and the second on edge ``s2``, the second start has the outcome below.
+
+.. list-table:: Starts from AHB-Lite and the TAP
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - second start
+     - outcome
+     - status bit
+   * - ``s2 = s1``
+     - decided as one start
+     - none, or ``bist_refused``
+   * - while the first start waits, up to edge ``c + 8``
+     - decided with the first start
+     - none, or ``bist_refused``
+   * - from ``a`` to ``e - 1``, in a cycle with ``running`` high
+     - no effect on the run
+     - ``bist_ignored`` on ``s2 + 2``
+
+A start that follows a refused start is decided on its own.
+
+A start and a copy of ``CTRL`` pass synchronizers of their own, so when they
+reach the core within a core cycle or two of each other, which of them comes
+first is free and the block may give the outcome of either order. The same
+holds for a start from each source. Software that needs a given outcome must
+not issue a TAP start together with a ``CTRL`` write or an AHB-Lite start,
+nor in the first 12 core cycles after ``rst_n`` rises while ``CTRL`` enables
+a tile. The AHB-Lite slave keeps the order of its own accesses. It launches
+a start only once the core holds the newest ``CTRL``, so an AHB-Lite start is
+decided on every ``CTRL`` write before it, and a ``CTRL`` write after it
+reaches the core after edge ``s``.
+
+End of a run
+~~~~~~~~~~~~
+
+``pt_rd_ready`` and the grants rise on edge ``r``. Tables ``2k`` and
+``2k + 1`` leave BIST on edge ``e + 1 + k`` and take lane-map writes from
+edge ``e + 2 + k``, so tables 6 and 7 take them from ``r + 2``. A new run
+that starts from ``a' = s + 1`` lowers them again on ``f' = a' + 3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - event
+     - outcome
+     - status bit
+   * - start on edge ``e - 1`` or earlier
+     - no effect on the run
+     - ``bist_ignored`` on ``s + 2``
+   * - start on edge ``e`` or later, with no enabling copy up to edge ``s``
+       and the block idle
+     - a new run from ``s + 1``, so ``pt_rd_ready`` and the grants are high
+       only from ``r`` to ``f' = s + 4``, one cycle for a start on ``e``
+     - none
+   * - start on edge ``e`` or later, after an enabling copy on ``c`` up to
+       ``s``
+     - no run, and ``lane_ready`` as in the next two rows
+     - ``bist_refused`` on ``s + 2``
+   * - copy that enables a tile on edge ``c``, up to ``e``
+     - ``lane_ready`` of tiles ``2k`` and ``2k + 1`` rises on ``r + k``
+     - none
+   * - such a copy on edge ``c`` after ``e``, when no start from ``e`` to
+       ``c - 1`` began a new run
+     - ``lane_ready`` of tiles ``2k`` and ``2k + 1`` rises on the later of
+       ``c + 3`` and ``r + k``
+     - none
+   * - such a copy on edge ``c`` after a start on ``s``, from ``e`` to
+       ``c - 1``, that began a new run
+     - the copy is held through the new run, which ends on ``e'``, and
+       ``lane_ready`` of tiles ``2k`` and ``2k + 1`` rises on
+       ``r' + k = e' + 3 + k``
+     - none
+
+For a start on ``e``, ``e + 1`` or ``e + 2``, ``pt_rd_ready`` and the grants
+rise on ``r`` while ``running`` is already high again. A read taken on an
+edge from ``r + 1`` to ``f'`` is then a read of a free entry or of another
+SM's ID, as in the first edges of any run (subsection Start timing).
+
+No request waits through a run. A start is accepted only with every tile
+disabled for eight cycles and the block idle, and the enables are held at
+the control block while the controller runs, so no tile holds a pass or a
+request while ``running`` is 1, and no tile request is valid while any table
+is in BIST, from edge ``a + 1`` to edge ``e + 4``. The first request granted
+after a run is granted on edge ``r + 1`` at the earliest and writes its lane
+map on ``r + 2``, when every table has left BIST. The grants that reopen
+while tables 4 to 7 are still in BIST therefore cannot meet a lane-map
+write.
+
+Release 1.0 and revision B do not meet these rules in the race window. A TAP
+start on the edge of a copy that enables the tiles gives a run with
+``bist_refused`` set, and a copy one to three edges after the start lets
+tiles 2 to 7 take passes in the run's first cycles (run ``bist-race-1``,
+40 of 801 trials).
 
 Test access port
 ----------------
@@ -533,8 +792,9 @@ Test-Logic-Reset selects ``IDCODE``. The instruction register captures
    * - ``IDCODE``
      - 0001
      - 32
-     - ``0x1C5A0001`` in revision A and ``0x2C5A0001`` in revision B, whose
-       version field (bits 31 to 28) is 2
+     - ``0x1C5A0001`` in revision A, ``0x2C5A0001`` in revision B and
+       ``0x3C5A0001`` in revision C; the version field (bits 31 to 28) is 1, 2
+       and 3
    * - ``BIST``
      - 0010
      - 12
