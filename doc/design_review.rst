@@ -261,3 +261,76 @@ fixed in the ECO script or the plan before the ECO's database was built.
 
 A port budget counts from the mean clock arrival at the port registers, as the
 first review asked the plan to state.
+
+A review of the Revision C ECO plan, together with the interface manual's
+section BIST and the specification's section Revision C, by a reviewer who
+had only the statement of work, the change request and those documents,
+added the rows F1 to F5. The reviewer found no case in which the described
+logic lets a pass in or loses a lane-map write during a run. Each fault was
+fixed in the documents before revision C's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - F1
+     - the grants rise on ``e + 3`` while tables 6 and 7 stay in BIST until
+       ``e + 4``, so the change request's first option (no grant while a
+       table is in BIST) does not hold, and the plan named no bench
+       assertion for its second (no request waits through a run)
+     - medium
+     - the plan's section Tests names the bench patch and the assertions:
+       no tile request while any table's BIST select is high, and no grant
+       or read after a port's BIST select rises, in the RTL patch so that
+       they fire in every bench run; the race bench probes the same and
+       reads every lane map back
+     - every block bench run on revision C (``bist_ctrl_start`` fails on
+       revision B with the assertion); race bench ``bist-race-2``
+     - passes
+   * - F2
+     - a start that waits after a disabling copy had no stated outcome when
+       an enabling copy lands while it waits, nor did a start just after a
+       core reset against the ``CTRL`` reload
+     - medium
+     - the manual states that the end of the core reset restarts the count
+       as a disabling copy on edge ``R``, and gives the rows for an enabling
+       copy while a start waits and for a TAP start against the reload
+       (refused, or a run with the copy held, by the ``hclk`` phase)
+     - measured on revision C's RTL outside the project's benches; no
+       project bench places a start at the reset boundary (listed as a
+       weakness)
+     - stated
+   * - F3
+     - ``pt_rd_ready`` and the grants fall only three edges after
+       ``running`` rises, and between back-to-back runs they rise for a few
+       cycles while the next run runs, against the rule that they are low
+       while BIST runs
+     - medium
+     - the manual gives the exact windows (low from ``a + 3`` to
+       ``e + 3``) and the outcome of a read taken in the open cycles (zero
+       data, ``pt_free_read`` on ``n + 4``, no effect on the run), in the
+       sections BIST, Pass acceptance and Pending-table reads
+     - bench run ``bist_ctrl_end`` (the window at the ports in every run);
+       reads inside the open cycles measured outside the project's benches
+     - stated
+   * - F4
+     - the end-of-run row for an enabling copy after ``e`` gave a rise on
+       the later of ``c + 3`` and ``r + k`` even when a start on ``e`` or
+       later is accepted, which holds the copy through the new run
+     - low
+     - the row is qualified and the combined case stated
+     - bench run ``bist_ctrl_end`` (copies from ``e - 10`` to ``e + 4``)
+     - stated
+   * - F5
+     - the plan's list of spare gates for a metal-only change held four
+       AND2, where the change needs eight
+     - low
+     - the plan counts 17 gates with eight AND2
+     - the ECO log (17 gates, 8 tap buffers)
+     - fixed
