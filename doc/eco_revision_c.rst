@@ -121,11 +121,16 @@ Tests
 checks the revision's ``ID`` and ``IDCODE``, and in every run it checks that
 ``lane_ready``, the grants to the tiles and ``pt_rd_ready`` stay low in the
 windows of a run that the interface manual gives (section BIST), with no
-tolerance. An assertion in every run checks that no tile holds a valid
-request while any table's BIST select is high, which is the bench's form of
-the argument that no request can wait through a run. New runs write
-``CTRL`` while a run goes on and in its last cycles, and read the lane maps
-of the passes taken after the run back through the pending-table port.
+tolerance. The bench may not reach inside the block, because sign-off runs
+it on the netlists too, so the RTL patch carries two assertions that fire in
+every bench run on the RTL: no tile holds a valid request while any table's
+BIST select is high, which is the bench's form of the argument that no
+request can wait through a run, and no port grants a tile or takes a read in
+the cycle after its BIST select rises. New runs place a TAP or AHB-Lite
+start against a ``CTRL`` copy from three cycles before to three after
+(``bist_ctrl_start``), write ``CTRL`` while a run goes on and in its last
+cycles, and read the lane maps of the passes taken after the run back
+through the pending-table port (``bist_ctrl_end``).
 
 The race bench (``make bist-race REVISION=revc``) sweeps a ``CTRL`` write
 against a TAP start in steps of 0.1 ns, reads every lane map written after
