@@ -70,9 +70,9 @@
       "+test=stream",
       "+test=latency",
       "+test=backpressure",
-      "+test=partial",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=partial+wtag_bits",
+      "+test=resets+tap_running",
+      "+test=reset_sweep+status_cut",
       "+test=table+bist_fault",
       "+test=table_full",
       "+test=bist",

@@ -71,3 +71,7 @@ bist-race-1,cuphea_lsc,bbfe122,RTL bench bist-race (TAP BIST start against a CTR
 release-3,both,b57fb87,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.0 and revision B with the extraction steps and the booking step runner: 60 steps and 0 failed in 2 h 17 min; SIGNOFF PASS at every level and revision with the release bars; layouts and sign-off figures equal to release-2,+42.9 tile / +49.8 top / +50.7 revision B / +38.4 and +39.2 flat,0,+5.8 tile / +9.5 top / +9.5 revision B / +9.1 flat,0,0,10774 / 125550,release-3.rst
 bist-race-2,cuphea_lsc,4fbfc56,RTL bench bist-race with every table read back after each trial: FAIL at seed 1 with 40 of 801 trials (19 runs with bist_refused set; 40 with lane_ready in the run and their requests held through it) as in bist-race-1; 541718 lane maps read back and none lost or wrong; revision B the same and 40 and 39 of 801 at seeds 2 and 3 with none lost,,,,,,,bist-race-2.rst
 bist-race-2-revc,cuphea_lsc-revc,4fbfc56,RTL bench bist-race with every table read back after each trial at seeds 1 to 3: PASS; 0 of 801 trials fail at each seed; 553527 / 548051 / 550967 lane maps read back and none lost or wrong; no request held through a run,,,,,,,bist-race-2.rst
+revc-eco-1,cuphea_lsc-revc,a234429,five ECO trials on revision B's routed top; the fifth meets every mode (flow report): 25 cells of the change and 1 of the electrical repair added and 4 removed; 47 nets routed again,+47.2,0,+10.1,,0,125550,revc-eco-1.rst
+revc-signoff-1,cuphea_lsc-revc,f3678ec,whole sign-off with --record: SIGNOFF PASS; 26 cells added 4 removed 0 moved 69 nets routed again; mutants 29 of 30 and 17 of 20,+50.7,0,+9.5,0,0,125550,revc-eco-1.rst
+revc-flat-1,both,f3678ec,flat timing of revision C with the tiles in every mode at SS and FF: insertion 514.0 / 367.3 ps and skew 79.7 / 63.8 ps,+38.1,0,+9.1,,,,revc-eco-1.rst
+revc-bench-1,cuphea_lsc-revc,a234429,revision C's bench patch on revision B: bist_ctrl_start fails 26 checks and every other run passes; on revision C the sign-off bench passes,,,,,,,revc-bench-1.rst

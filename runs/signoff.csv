@@ -35,6 +35,24 @@ cuphea_lsc-revb,setup_slack_ns,0.05074
 cuphea_lsc-revb,synth_cells,17541
 cuphea_lsc-revb,timed_endpoints,34257
 cuphea_lsc-revb,wire_length_um,481655
+cuphea_lsc-revc,bench_l1_port_util_pct,100
+cuphea_lsc-revc,bench_latency_cycles,13
+cuphea_lsc-revc,bench_line_stream_cycles,1024
+cuphea_lsc-revc,bench_workload_from_ns,444
+cuphea_lsc-revc,bench_workload_to_ns,3273
+cuphea_lsc-revc,cell_area_um2,4940.36
+cuphea_lsc-revc,core_area_um2,125550
+cuphea_lsc-revc,die_area_um2,125550
+cuphea_lsc-revc,excepted_endpoints,2812
+cuphea_lsc-revc,exceptions,19
+cuphea_lsc-revc,hold_slack_ns,0.009468
+cuphea_lsc-revc,max_delays_ns,5.943
+cuphea_lsc-revc,period_ns,0.943
+cuphea_lsc-revc,power_mw,108.057
+cuphea_lsc-revc,setup_slack_ns,0.050717
+cuphea_lsc-revc,synth_cells,17718
+cuphea_lsc-revc,timed_endpoints,34257
+cuphea_lsc-revc,wire_length_um,482248
 lsc_tile,bench_l1_port_util_pct,100
 lsc_tile,bench_latency_cycles,13
 lsc_tile,bench_line_stream_cycles,1024

@@ -217,7 +217,7 @@
        end
      end
    end
-@@ -3593,10 +3706,461 @@
+@@ -3593,10 +3706,600 @@
      check_counters("end of the refusal run");
    endtask
  
@@ -671,6 +671,145 @@
 +    check_counters("CTRL written against BIST starts");
 +  endtask
 +
++  // one lane's warp tag alone in one bit, as a 0 and as a 1
++  // STATUS is read after every pass, because all tiles share the bit.
++  task automatic test_wtag_bits();
++    stimulus::make_work_tags(32);
++    start(8'hff);
++
++    for (int tile = 0; tile < TILES; tile++)
++      for (int lane = 0; lane < LANES; lane++)
++        for (int bit_index = 0; bit_index < 8; bit_index++)
++          for (int lone = 0; lone < 2; lone++) begin
++            pass_t pass;
++            logic [7:0] mask;
++            string what;
++            mask = 8'(1 << bit_index);
++            pass = stimulus::lines_pass($urandom_range(1, 4));
++            for (int other = 0; other < LANES; other++)
++              pass.wtag[other] = lone ? pass.wtag[other] & ~mask : pass.wtag[other] | mask;
++            pass.wtag[lane] = pass.wtag[lane] ^ mask;
++            what = $sformatf("tile %0d, lane %0d alone with warp tag bit %0d at %0d", tile, lane, bit_index, lone);
++            offer(tile, pass);
++            offer_on[tile] = 1'b1;
++            wait_offers_taken(8'(1 << tile), 100);
++            if (status_expect != 8'(1 << MIXED_WTAG))
++              fail($sformatf("bench: the pass for %0s gives flags %b", what, status_expect));
++            cycles(4);
++            check_status(what);
++            clear_status();
++          end
++
++    drain(2000);
++    check_status("end of the warp tag bits run");
++    check_counters("end of the warp tag bits run");
++  endtask
++
++  // running and done as the TAP captures them
++  task automatic test_tap_running();
++    logic [31:0] data;
++    logic [31:0] status;
++    logic [11:0] captured;
++    int polls;
++    int prior;
++
++    start(8'h00);
++    prior = bist_windows;
++
++    // started through AHB
++    tap_instruction(IR_BIST);
++    ahb_write(REG_BIST_CTRL, 32'h1);
++    wait_ns(100.0);
++    if (!bist_open)
++      fail("BIST through AHB: pt_rd_ready is not low 100 ns after the start");
++    tap_data(12, 32'h0, data);
++    if (data[11:0] !== 12'h002)
++      fail($sformatf("BIST through AHB: the TAP's BIST register captured %03h during the run, expected 002", data[11:0]));
++    ahb_read(REG_BIST_STATUS, status);
++    if (status !== 32'h0000_0001)
++      fail($sformatf("BIST through AHB: BIST_STATUS reads %08h during the run, expected 00000001", status));
++    bist_poll_ahb(status);
++    expect_bist_pass(status, "BIST through AHB, captured through the TAP");
++    tap_data(12, 32'h0, data);
++    if (data[11:0] !== 12'h004)
++      fail($sformatf("BIST through AHB: the TAP's BIST register captured %03h after the run, expected 004", data[11:0]));
++
++    // started through the TAP, the request left high while polling
++    tap_bist(1'b1, captured);
++    tap_bist(1'b1, captured);
++    if (captured !== 12'h003)
++      fail($sformatf("BIST through the TAP: the TAP's BIST register captured %03h during the run, expected 003", captured));
++    polls = 0;
++    while (captured[1] === 1'b1 && polls < 10) begin
++      tap_bist(1'b1, captured);
++      polls++;
++    end
++    tap_bist(1'b0, captured);
++    if (captured !== 12'h005)
++      fail($sformatf("BIST through the TAP: the TAP's BIST register captured %03h after the run, expected 005", captured));
++    ahb_read(REG_BIST_STATUS, status);
++    expect_bist_pass(status, "BIST through the TAP, read through AHB");
++
++    cycles(4);
++    if (bist_windows != prior + 2)
++      fail($sformatf("TAP running: %0d BIST runs seen, expected two", bist_windows - prior));
++    check_status("end of the TAP running run");
++  endtask
++
++  // STATUS clears cut by hresetn
++  // The write data changes as the reset comes, as it may from a master that
++  // is reset too. The core may take the clear or not, but it must never
++  // clear a bit that the write did not name.
++  task automatic test_status_cut();
++    logic [31:0] data;
++    bit error;
++    int waits;
++    bit aborted;
++    int taken;
++
++    stimulus::make_work_tags(16);
++    start(8'h00);
++    taken = 0;
++
++    for (int round = 0; round < 3; round++)
++      for (int offset = 0; offset < 10; offset++) begin
++        string what;
++        fabric_step_ns = 0.1 + 0.3 * $urandom_range(0, 999) / 1000.0;
++        what = $sformatf("STATUS clear of bit %0d cut by hresetn at offset %0d", MISALIGNED, offset);
++        set_ctrl(8'h07);
++        for (int kind = MISALIGNED; kind <= MIXED_WTAG; kind++)
++          send_and_drain(kind, stimulus::error_pass(kind));
++        check_status({what, ", before the write"});
++
++        cycles(1);
++        fork
++          ahb_access(1'b1, REG_STATUS, 32'(1 << MISALIGNED), data, error, waits, aborted, 1'b0);
++          begin
++            fabric_cycles(offset);
++            hresetn = 1'b0;
++            ahb_hsel = 1'b0;
++            ahb_htrans = 2'b00;
++            ahb_hwdata = '1;
++            fabric_cycles(8);
++            hresetn = 1'b1;
++          end
++        join
++        if (!aborted && error)
++          fail({what, ": ERROR response with the core out of reset"});
++
++        ahb_read(REG_STATUS, data);
++        if (data[MIXED_WTAG:SIZE_ERROR] !== 2'b11 || data[31:MIXED_WTAG+1] !== '0)
++          fail($sformatf("%0s: STATUS reads %08h, expected bits %0d and %0d kept", what, data, SIZE_ERROR, MIXED_WTAG));
++        if (data[MISALIGNED] === 1'b0)
++          taken++;
++        clear_status();
++      end
++    note($sformatf("STATUS clears cut by hresetn: %0d taken of 30", taken));
++
++    check_status("end of the STATUS cut run");
++    check_counters("end of the STATUS cut run");
++  endtask
++
    // setup and run
    initial begin
      finished = 1'b0;
@@ -679,7 +818,7 @@
      core_judged = 1'b0;
      reset_samples = 0;
      release_samples = 0;
-@@ -3619,8 +4183,15 @@
+@@ -3619,8 +4322,15 @@
      bist_open = 1'b0;
      bist_ready_seen = 1'b0;
      bist_open_samples = 0;
@@ -696,7 +835,7 @@
      offer_gap_pct = 0;
      refill_on = 1'b0;
      refill_lines_max = 1;
-@@ -3637,6 +4208,8 @@
+@@ -3637,6 +4347,8 @@
        tile_requests[tile] = 0;
        first_accept_edge[tile] = -1;
        last_accept_edge[tile] = -1;
@@ -705,30 +844,36 @@
        outstanding_count[tile] = 0;
        offers_refused[tile] = 0;
        auto_read[tile] = 1'b1;
-@@ -3732,6 +4305,8 @@
+@@ -3732,6 +4444,10 @@
        "stream": return 250000.0;
        "bist": return 200000.0;
        "resets", "scan", "refusal", "bist_fault": return 40000.0;
 +      "bist_ctrl_start": return 60000.0;
 +      "bist_ctrl_end": return 80000.0;
++      "wtag_bits": return 100000.0;
++      "status_cut": return 60000.0;
        default: return 20000.0;
      endcase
    endfunction
-@@ -3763,7 +4338,7 @@
+@@ -3763,7 +4479,8 @@
      bist_allowed = 1'b0;
      watchdog_ns = 0.0;
      foreach (tests[i]) begin
 -      if (tests[i] inside {"resets", "reset_sweep", "bist", "bist_fault", "refusal"})
-+      if (tests[i] inside {"resets", "reset_sweep", "bist", "bist_fault", "refusal", "bist_ctrl_start", "bist_ctrl_end"})
++      if (tests[i] inside {"resets", "reset_sweep", "bist", "bist_fault", "refusal", "bist_ctrl_start", "bist_ctrl_end",
++                           "tap_running"})
          bist_allowed = 1'b1;
        watchdog_ns += test_watchdog_ns(tests[i]);
      end
-@@ -3788,6 +4363,8 @@
+@@ -3788,6 +4505,11 @@
          "bist_fault": test_bist_fault();
          "scan": test_scan();
          "refusal": test_refusal();
 +        "bist_ctrl_start": test_bist_ctrl_start();
 +        "bist_ctrl_end": test_bist_ctrl_end();
++        "wtag_bits": test_wtag_bits();
++        "tap_running": test_tap_running();
++        "status_cut": test_status_cut();
          default: fail($sformatf("unknown test %0s", tests[i]));
        endcase
      end
