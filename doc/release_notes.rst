@@ -1,0 +1,247 @@
+Release notes
+=============
+
+Release 1.0 of ``cuphea_lsc`` is revision A, built from its RTL. Every later
+revision is an ECO on the routed top of the revision before it, so the tile
+``lsc_tile``, the tables, the clock trunk and the floorplan stay those of
+release 1.0, and the released RTL and bench stay as they are. A release that
+changes a layout is built and signed off from a clean clone by ``make signoff
+SIGNOFF_OPTIONS=--release``. The README's targets table gives the figures of
+every revision side by side, and ``runs/runs.csv`` lists the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - revision
+     - commit
+     - released by
+   * - 1.2
+     - C
+     -
+     - in progress
+   * - 1.1
+     - B
+     - b57fb87
+     - run ``release-3``
+   * - 1.0.1
+     - A
+     - b578b9e
+     - CI on a clean clone
+   * - 1.0
+     - A
+     - e352be0
+     - run ``release-1``
+
+Release 1.2 (revision C)
+------------------------
+
+Release 1.2 is revision C, an ECO on the routed top of revision B that fixes
+the BIST start race of run ``bist-race-1``, and it is in progress.
+
+Release 1.1 (revision B)
+------------------------
+
+Release 1.1 is revision B, commit b57fb87. It adds ``STATUS`` bit 7
+``table_full``, sticky, set in every core cycle in which a tile holds a
+request while its pending-request table has no free entry, and reads ``ID``
+as ``0x4C534302`` and ``IDCODE`` as ``0x2C5A0001`` (Interface, sections
+Requests, AHB-Lite registers and Test access port). Ports, the other
+registers, latency, throughput and every mode are those of release 1.0.
+Integration, section Revision B, says which views to take.
+
+Revision B is built as an ECO on the routed top of release 1.0, so the tile,
+the tables, the clock trunk and the floorplan stay as released. ``eco/revb/``
+holds the RTL patch and the bench patch (with the bench run ``table_full``),
+which ``make revb-sources`` applies to a copy in ``build/revb/src``. The ECO
+script ``flow/cuphea_lsc_revb/eco.tcl`` (Revision B ECO plan) finds the
+registers, tile pins and ports by name on the routed database, adds nine
+registers and 43 gates, taps each released net that they read through a
+buffer at its driver, stitches every new register into a top chain after its
+nearest register of the same clock branch, routes only the touched nets and
+runs the top's own repair rounds, fill and final stage in
+``build/cuphea_lsc_revb``. Its sign-off configuration
+``signoff/cuphea_lsc_revb.toml`` (``cuphea_lsc-revb``) includes the locked
+top limits unchanged, compares the layout with release 1.0's (ports, pins,
+pin order, outline, placement and clock tree, the nine new registers
+excepted as new clock sinks) and bounds the ECO's changes by the plan
+(``revb-eco-1``, ``runs/revb-eco-1.rst``). The plan was reviewed before the
+ECO was built, and the design review's rows E1 to E7 hold its findings.
+
+``make signoff`` builds and signs off release 1.0 and revision B, with
+independent steps side by side within 14 threads and 44 GB
+(``SIGNOFF_CORES``, ``SIGNOFF_MEMORY_GB``). Sign-off's parasitics check, run
+alone on each layout in a few minutes, gives the final netlists and
+parasitics that the timed runs and the other checks read, so they start
+before the whole sign-off runs end. Each step is booked at the earliest time
+at which its threads and memory stay free for its minutes, in the order of
+the longest chain.
+
+Run ``release-3`` (``runs/release-3.rst``) cloned b57fb87 into an empty
+folder and ran ``make signoff SIGNOFF_OPTIONS=--release``. All 60 steps
+passed (0 failed) in 2 h 17 min, against 3 h 54 min for d846714 in
+``release-2`` (``runs/release-2.rst``). The timed BIST run of revision B at
+SS (one simulator thread, 124 min) ends it. ``release-3`` gave every figure
+and layout of ``release-2`` again. Commit d846714 was first named as release
+1.1. b57fb87 changes only how ``make signoff`` schedules its steps, and its
+layouts and figures are the same. The commits after b57fb87 up to release
+1.1's record (b53bb9b) add the BIST start race bench (``make bist-race``) and
+records, and change no RTL, layout or step of ``make signoff``.
+
+Signed off: the tile ``lsc_tile`` and both revisions of the block, each
+SIGNOFF PASS with ``--release``, and every check of the project's own that
+``make signoff`` runs, on both. The BIST start race bench fails on both
+(``bist-race-1``), which the README lists as open.
+
+Closed:
+
+- the change request and its plan and review
+- the patches, the ECO and its sign-off
+- the bench run ``table_full``, which fails on revision A and passes on B
+- the netlist and timed runs, flat timing, four-state, floorplan and SLVT
+  checks and the hand-off views of revision B beside those of release 1.0
+- ``make signoff`` for both revisions in 2 h 17 min (``release-3``)
+- CI, which adds revision B's lock, design and bench checks and passed on a
+  clean clone of b53bb9b, release 1.1's record (18 steps, none failed, 865 s
+  of steps). The commits after it, up to 0c9ce5d, change documents only.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit b578b9e. It changes documents and build targets
+only. Its layouts, RTL and figures are those of release 1.0 (run
+``release-1``, commit e352be0). The whole-die DRC stage is withdrawn,
+because it repeated the DRC check that sign-off makes, and its runs decided
+nothing about the layouts (``drc-whole-1``, ``drc-2`` and ``drc-3``,
+``runs/drc-whole-1.rst``).
+Its make targets, scripts and bad case are removed, and with its row the
+pending list ``signoff/pending``, which held nothing else. The aim of flat margins no worse than before the clock change
+(``runs/clock-insertion.rst``) is no longer listed as open, because it was a
+goal of the clock work, not a limit of the specification. The flat figures
+stay in the README's targets table with their runs.
+
+The released RTL is locked. ``signoff run --only lock`` compares ``rtl/``
+with the locked copy, so ``rtl/`` stays byte for byte as released. CI passed
+on a clean clone of b578b9e (17 steps, none failed, 749 s).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e352be0. Run ``release-1`` (``runs/release-1.rst``)
+cloned it into an empty folder, with an empty build folder, and ran ``make
+signoff SIGNOFF_OPTIONS=--release``, which builds both levels from the RTL
+to GDS, runs ``signoff run --release`` on each, then the project's own
+checks, the timed runs and ``make handoff``. All 28 steps passed in 2 h 51
+min at 8 cores. The layouts it built are byte for byte those of
+``tile-route-3`` and ``top-route-47``, and every figure equals the one that
+the README gave before the release, except the top's control mutants
+(below). The RTL is frozen at commit b14bbbb.
+
+At the release the top's draw of control mutants held one survivor that
+earlier draws had not: the condition that loads the BIST result at the end
+of a run, stuck at 1, which no bench run could see without a faulty table
+(16 of 20 caught, against the limit of 70%). After the release, commit
+b61aace adds the bench run ``bist_fault``, which makes one table read one bit
+wrong and checks ``BIST_STATUS`` through the run and after it, and states in
+the interface manual what ``BIST_STATUS`` shows while a run goes on. It
+catches that mutant, and sign-off's bench, coverage, gatesim and mutants
+checks pass on it (``post-bench-1``, ``runs/release-1.rst``). No layout,
+constraint or flow file changed after e352be0, and no whole release run was
+repeated on the later commits until release 1.1. ``release-2`` and
+``release-3`` rebuilt release 1.0's layouts byte for byte, and their release
+1.0 figures equal ``release-1``'s but for the top's control mutants (16
+there, 17 since ``bist_fault``).
+
+Signed off: the tile ``lsc_tile`` and the block ``cuphea_lsc``, each SIGNOFF
+PASS with ``--release``. At the release the pending list held one row of the
+project's own, the whole-die DRC, which release 1.0.1 withdraws.
+
+Closed:
+
+- the specification, the interface manual and the design review
+- the reference model, the RTL of both levels and the block testbench
+  (twelve runs since b61aace, mutants and coverage in CI)
+- the constraints of every mode
+- both levels from synthesis to GDS with scan (36 chains), clock trees of
+  SLVT cells, grids fed at the bumps, routing and ECO repair on the routed
+  database
+- the tile's views, one corner a session
+- flat timing across the hierarchy, with the insertion 86 ps inside its
+  limit and the plan's clock shares met (``runs/clock-insertion.rst``)
+- the scan shift of all 36 chains and the BIST, table and workload runs on
+  the final netlists, and the shift, table and BIST runs with routed delays
+  at SS and FF (``runs/timed-netlists-1.rst``,
+  ``runs/timed-netlists-2.rst``)
+- the four-state check on the RTL and on the synthesized netlists of both
+  levels
+- the floorplan, channel and SLVT checks, each seen to fail on a bad input
+- the hand-off views of both levels, read back by the tools that use them,
+  and the integration notes (Integration)
+- CI, which passes on clean clones of e352be0 and 43cc508 (17 steps, none
+  failed, about 11 minutes of steps for 43cc508)
+
+Known weaknesses
+----------------
+
+They hold for release 1.0 and revision B, unless an item names revision B
+alone. Each names the run or the reading that found it.
+
+- The block bench allows up to four cycles of ``lane_ready`` in a BIST run,
+  so it cannot see the second path of the BIST start race (three cycles at
+  most). By reading the RTL, the passes taken in that race may also lose
+  their lane-map writes when the run ends, because the ports' grants reopen
+  one to two cycles before tables 4 to 7 leave BIST. No bench reads a table
+  back after such a run (``bist-race-1``, ``runs/bist-race-1.rst``, section
+  Not checked).
+- The netlist simulations without delays start every flop from a random
+  value, because the TAP has no reset pin and stays unknown in four-state
+  gate simulation. The four-state netlist check loads the TAP's four state
+  flops with each of their 16 values ahead of its reset for the same reason
+  (every netlist run since ``netsim-2``, ``runs/top-signoff-2.rst``, and the
+  four-state netlist check in ``release-1`` to ``release-3``).
+- The four-state check of the RTL is optimistic where an unknown state meets
+  a ``case``. The netlist check catches the unreset AHB state that the RTL
+  check passes. That state is the netlist check's bad case, which fails in
+  every run of ``make signoff`` (last in ``release-3``). That the RTL check
+  passes it was seen when the netlist check was added (commit a5712cc) and
+  has no run record.
+- The timing checks of the timed runs are reported, not turned into unknown
+  values, so that the synchronizers' first stages do not make the block
+  unknown. A hold miss from clock skew shows in the shift's comparison, not
+  in the checks (``timed-1``, ``runs/timed-netlists-1.rst``).
+- The timed runs set aside a failed check at the flop after the AHB-Lite
+  lockup latch only when the bench's log shows its scan input alone
+  changing at the check with the scan enable at 0. The watch covers the
+  flops that follow another clock in the top's chains, which is that one
+  flop (``watch-1``, ``watch-2``, ``runs/timed-netlists-2.rst``).
+- The tile's sign-off hold of +5.8 ps is a lane input against the tile's
+  port budget. Across the levels that input has +9.1 ps or more
+  (``release-1``, flat timing).
+- Four mutant survivors at the top are equivalent at the ports. Two change
+  only which tile is granted first after a reset or a reset shorter than its
+  minimum, and two add reads of a table whose data no port shows
+  (``runs/top-signoff-3.rst``).
+- The eight tile and table instances of the top are written out, not
+  generated, which the duplicate finder reports. No run record keeps that
+  report.
+- LANES stays 8 against the plan's cell count (``tile-synth-1``,
+  ``runs/lanes-and-first-synthesis.rst``).
+- ``table_full`` is one bit for both SMs and all eight tiles, so software
+  cannot tell which table filled. Because an entry is taken at the grant, a
+  table can be full with two of its requests still in a stalled L1 queue, so
+  back pressure on the L1 port can add to the reads that set it (Interface,
+  section Requests). This follows from the interface manual, and no run
+  measures it.
+- Revision B's sign-off draw of mutants holds one mutant in the new logic
+  (the reset of ``table_full_q``), which ``table_full`` catches, and its four
+  survivors are those of release 1.0 above (``release-3``). A second draw
+  (``--seed 2``, not the sign-off draw) left six survivors in released logic:
+  the ``CTRL`` receiver staying armed, bit 2 of one tile's warp-tag check,
+  the TAP's synchronized ``running`` bit stuck at 0, one gather position
+  taken as always active, the ``CTRL`` settled flag ignoring a pending
+  write, and the command register reloading every cycle. Only the first draw
+  is signed off, and no run record keeps the second.
+- Revision B's synthesized netlist (17,541 cells) differs from release
+  1.0's (17,668) in logic that the patch does not touch. It serves only as
+  the reference of the equivalence and four-state netlist checks, and the
+  layout keeps release 1.0's gates (``runs/revb-eco-1.rst``).
