@@ -595,9 +595,9 @@ The longest chain sets a load at 2,735 shift cycles, 13.7 us at 5 ns. The
 chain files for pattern generation are kept in ``runs/scan/``, and the hand-off
 writes them out for each level. The scan ports are timed at 1 ns each way in
 shift, a budget of the project's own (Top-level constraints, section Port
-budgets). A BIST run takes about 1,300 core cycles. It starts only while
+budgets). A BIST run takes 1,310 core cycles. It starts only while
 the block is idle (Interface, section BIST), which needs every
-``CTRL.tile_enable`` bit at 0 and every request ID read back.
+``CTRL.tile_enable`` bit at 0 for eight cycles and every request ID read back.
 
 Revision B
 ----------
@@ -652,6 +652,55 @@ the revision that the chip builds, and the tile's views of release 1.0 for
 either. The chain description of revision B holds the nine new registers
 (chains 32 to 34 grow by one to six registers), so test patterns must be
 generated from revision B's own chain files.
+
+Revision C
+----------
+
+Revision C (release 1.2) closes the BIST start race of both earlier
+revisions and gives ``ID`` the value ``0x4C534303`` and ``IDCODE`` the value
+``0x3C5A0001`` (Interface, section BIST). A start is now accepted only with
+every tile disabled in the same cycle, and a copy of ``CTRL`` that enables
+tiles after a start is held until the run ends, so no pass is taken and no
+request waits during a run. Software that starts BIST from the TAP must
+still not write ``CTRL`` at the same time, because which of the two reaches
+the core first is free. An AHB-Lite start is always decided on every
+``CTRL`` write before it.
+
+Revision C is an ECO on the routed block of revision B (Revision C ECO
+plan). It adds 26 cells and removes four of revision B's own, and no cell
+of release 1.0 moves. Ports, pin shapes, outline, macro places, power grid,
+clock tree, the scan chains and their order are those of revision B, which
+sign-off's frozen check confirms against revision B's final DEF. The block's
+abstract is interchangeable between the three revisions.
+
+.. list-table:: Revision B (``release-3``) and revision C (``revc-signoff-1``, ``revc-flat-1``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - revision B
+     - revision C
+   * - setup at SS, the block (sign-off), across the levels (flat)
+     - +50.7 ps, +39.2 ps
+     - +50.7 ps, +38.1 ps
+   * - hold at FF, the block, across the levels
+     - +9.5 ps, +9.1 ps
+     - +9.5 ps, +9.1 ps
+   * - insertion to any flop at SS and FF, skew across the tiles
+     - 514.0, 367.3 ps; 79.7, 63.8 ps
+     - the same
+   * - static drop, power at TT on the workload
+     - 1.62%, 108.06 mW
+     - 1.62%, 108.06 mW
+   * - placed cells, top chains 32 to 35
+     - 46,686; 792, 781, 782, 780
+     - 46,708; the same chains
+
+The views of revision C are written by ``make handoff REVISION=revc`` into
+``build/handoff-revc/cuphea_lsc/``. Take the block's GDS, netlists, timing
+models, parasitics and constraints of revision C itself. The chain file of
+revision C equals revision B's, so scan patterns generated for revision B
+apply to revision C unchanged.
 
 Not run and open
 ----------------

@@ -241,6 +241,11 @@ written by the ECO script, its generator, into revision B's flow results
 folder and kept as the others are. Positions count flops, and a lockup latch
 takes the position of the flop after it, as in the stitch's file.
 
+Revision C adds no register, so its chains are revision B's. Its ECO
+(``make revc-eco``) copies revision B's chain file into its own flow
+results folder, and ``runs/scan/cuphea_lsc_revc_scan_chains.tsv`` is that
+copy, equal to revision B's file line for line.
+
 Shift protocol
 --------------
 

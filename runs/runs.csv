@@ -75,3 +75,4 @@ revc-eco-1,cuphea_lsc-revc,a234429,five ECO trials on revision B's routed top; t
 revc-signoff-1,cuphea_lsc-revc,f3678ec,whole sign-off with --record: SIGNOFF PASS; 26 cells added 4 removed 0 moved 69 nets routed again; mutants 29 of 30 and 17 of 20,+50.7,0,+9.5,0,0,125550,revc-eco-1.rst
 revc-flat-1,both,f3678ec,flat timing of revision C with the tiles in every mode at SS and FF: insertion 514.0 / 367.3 ps and skew 79.7 / 63.8 ps,+38.1,0,+9.1,,,,revc-eco-1.rst
 revc-bench-1,cuphea_lsc-revc,a234429,revision C's bench patch on revision B: bist_ctrl_start fails 26 checks and every other run passes; on revision C the sign-off bench passes,,,,,,,revc-bench-1.rst
+revc-mutants-1,cuphea_lsc-revc,2a73248,mutants: sign-off draw 29 of 30 and 17 of 20 (revc-signoff-1); second draw (--seed 2) 26 of 30 and 18 of 20 before and 28 of 30 and 18 of 20 after the runs wtag_bits and tap_running; four survivors argued equivalent at the ports,,,,,,,revc-mutants-1.rst
