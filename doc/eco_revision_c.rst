@@ -111,8 +111,11 @@ as any other.
 
 ``bist_active`` must reach the far registers within one cycle, because an
 enable that arrives in the cycle after a start must already meet the hold.
-The trunk keeps every new wire to about 100 um and the path to
-``enable_stage[6]``, the farthest, to about 760 ps at the slow corner.
+The trunk keeps every new wire to about 100 um. At the slow corner the path
+from ``bist_active`` to ``enable_stage[6]``, the farthest, arrives 659 ps
+after the clock reaches ``bist_active`` and has +170.9 ps of setup slack,
+and the nearest, ``enable_stage[0]`` and ``[1]``, have +72.7 ps of hold at
+the fast corner (final database of run ``revc-eco-1``).
 
 Tests
 -----
