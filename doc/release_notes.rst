@@ -183,16 +183,28 @@ Closed:
 Known weaknesses
 ----------------
 
-They hold for release 1.0 and revision B, unless an item names revision B
-alone. Each names the run or the reading that found it.
+They hold for every revision, unless an item names some. Each names the run
+or the reading that found it.
 
-- The block bench allows up to four cycles of ``lane_ready`` in a BIST run,
-  so it cannot see the second path of the BIST start race (three cycles at
-  most). By reading the RTL, the passes taken in that race may also lose
-  their lane-map writes when the run ends, because the ports' grants reopen
-  one to two cycles before tables 4 to 7 leave BIST. No bench reads a table
-  back after such a run (``bist-race-1``, ``runs/bist-race-1.rst``, section
-  Not checked).
+- Release 1.0 and revision B break the interface manual in the BIST start
+  race (``bist-race-1``, ``bist-race-2``), and their block benches allow up
+  to four cycles of ``lane_ready`` in a BIST run, so they cannot see its
+  second path. The earlier reading that the passes taken in the race lose
+  their lane maps was false: with every table read back, none is lost in
+  either revision, though a request granted on the first edge after a run
+  is written in the first cycle in which tables 6 and 7 take writes again,
+  with no cycle to spare (``bist-race-2``).
+- Revision C: the outcomes of a TAP start just after a core reset against
+  the reload of ``CTRL``, of a start that waits when an enabling copy lands,
+  and of a pending-table read in the cycles around a run in which
+  ``running`` is high but ``pt_rd_ready`` still open, were measured on the
+  RTL by runs outside the project's benches when the interface manual was
+  written. No project bench places a start at the reset boundary or a read
+  in those cycles (design review, rows F2 and F3).
+- Revision C: the race bench and the block bench's new runs judge the RTL
+  and the final netlists; the race bench's sweep ran on the RTL only, and
+  only the block bench's runs ``bist_ctrl_start`` and ``bist_ctrl_end`` ran
+  with the routed delays.
 - The netlist simulations without delays start every flop from a random
   value, because the TAP has no reset pin and stays unknown in four-state
   gate simulation. The four-state netlist check loads the TAP's four state
@@ -234,13 +246,25 @@ alone. Each names the run or the reading that found it.
   measures it.
 - Revision B's sign-off draw of mutants holds one mutant in the new logic
   (the reset of ``table_full_q``), which ``table_full`` catches, and its four
-  survivors are those of release 1.0 above (``release-3``). A second draw
-  (``--seed 2``, not the sign-off draw) left six survivors in released logic:
-  the ``CTRL`` receiver staying armed, bit 2 of one tile's warp-tag check,
-  the TAP's synchronized ``running`` bit stuck at 0, one gather position
-  taken as always active, the ``CTRL`` settled flag ignoring a pending
-  write, and the command register reloading every cycle. Only the first draw
-  is signed off, and no run record keeps the second.
+  survivors are those of release 1.0 above (``release-3``).
+- A second draw of mutants (``--seed 2``, not the sign-off draw) left six
+  survivors in released logic. Revision C's runs ``wtag_bits`` and
+  ``tap_running`` catch two of them. The other four are argued equivalent at
+  the ports, three of them only for inputs that keep to the interface manual
+  (a core reset of its minimum length, AHB-Lite's handshake), and one
+  (a gather position taken as always active) was not traced through a scan
+  shift (``revc-mutants-1``).
+- The released AHB-Lite side can still complete a core access that
+  ``hresetn`` cut in the fabric cycle after its launch, so a ``STATUS``
+  clear may take effect although the bus transfer ended with the reset.
+  Revision C's run ``status_cut`` accepts either outcome for the named bit
+  and checks that the other bits are kept (``revc-mutants-1``).
+- Revision C's layout needs new masks for every layer, because the released
+  layouts hold no spare cells (Revision C ECO plan, section Metal-only
+  change).
+- ``revc.mk`` repeats the shape of ``revb.mk``'s sources and synthesis
+  rules, which the duplicate finder reports; no run record keeps that
+  report.
 - Revision B's synthesized netlist (17,541 cells) differs from release
   1.0's (17,668) in logic that the patch does not touch. It serves only as
   the reference of the equivalence and four-state netlist checks, and the
