@@ -2,7 +2,7 @@
 # and the project's own checks on the final netlists and layouts, for
 # release 1.0 and revisions B and C
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_CORES ?= 14
 SIGNOFF_MEMORY_GB ?= 44
 SIGNOFF_LOGS = build/signoff-logs
@@ -18,9 +18,12 @@ EXTRACT_JOBS ?= 4
 # the bist run's minutes scaled by their simulated time.
 # The runner gives each step in turn, down the table, the earliest time at
 # which its threads and memory stay free for its minutes, so the order is
-# that of the longest chain: the flows of both revisions, the extraction of
-# each layout, the timed BIST runs (100 to 110 minutes each), the sign-off
-# runs one after another, then the rest.
+# that of the longest chain: the flows of every revision, the extraction of
+# each layout, the six timed BIST runs (100 to 110 minutes each), the
+# sign-off runs one after another, then the rest. A sign-off run at six jobs
+# fits beside the six BIST runs in both threads and memory, where one at
+# eight jobs waited for them to end; and no other long timed run may stand
+# above the sign-off runs, or it takes the threads that they need.
 #
 # Peak memory is the largest sum of the resident memory of a step's
 # processes, sampled every 2 s on this host: 15.2 GB for the tile's sign-off,
@@ -53,22 +56,22 @@ block-delays@revb                       1   3    1  tile-extract top-extract@rev
 block-delays@revc                       1   3    1  tile-extract top-extract@revc
 block-bist-timed-SS-bist@revc           1   4  111  block-delays@revc revc-sources
 block-bist-timed-FF-bist@revc           1   4  104  block-delays@revc revc-sources
-block-bist-timed-SS-bist_ctrl_end@revc  1   4   55  block-delays@revc revc-sources
-block-bist-timed-FF-bist_ctrl_end@revc  1   4   52  block-delays@revc revc-sources
-block-bist-timed-SS-bist_ctrl_start@revc 1  4   50  block-delays@revc revc-sources
-block-bist-timed-FF-bist_ctrl_start@revc 1  4   47  block-delays@revc revc-sources
 block-bist-timed-SS-bist@revb           1   4  111  block-delays@revb revb-sources
 block-bist-timed-FF-bist@revb           1   4  104  block-delays@revb revb-sources
 block-bist-timed-SS-bist                1   4  107  block-delays
 block-bist-timed-FF-bist                1   4  102  block-delays
 
 # sign-off runs
-tile-signoff                            8  16   19  tile-final
-top-signoff                             8  22   42  top-final tile-views tile-signoff
-revb-signoff                            8  22   42  revb-final revb-synth revb-sources tile-views tile-signoff
-revc-signoff                            8  22   42  revc-final revc-synth revc-sources tile-views tile-signoff
+tile-signoff                            6  16   22  tile-final
+top-signoff                             6  20   48  top-final tile-views tile-signoff
+revb-signoff                            6  20   48  revb-final revb-synth revb-sources tile-views tile-signoff
+revc-signoff                            6  20   48  revc-final revc-synth revc-sources tile-views tile-signoff
 
 # other timed runs, longest first
+block-bist-timed-SS-bist_ctrl_end@revc  1   4   55  block-delays@revc revc-sources
+block-bist-timed-FF-bist_ctrl_end@revc  1   4   52  block-delays@revc revc-sources
+block-bist-timed-SS-bist_ctrl_start@revc 1  4   50  block-delays@revc revc-sources
+block-bist-timed-FF-bist_ctrl_start@revc 1  4   47  block-delays@revc revc-sources
 block-scan-shift-timed-SS@revc          1   5   20  block-delays@revc
 block-scan-shift-timed-FF@revc          1   5   19  block-delays@revc
 block-scan-shift-timed-SS@revb          1   5   20  block-delays@revb
