@@ -18,8 +18,8 @@ every revision side by side, and ``runs/runs.csv`` lists the runs.
      - released by
    * - 1.2
      - C
-     -
-     - in progress
+     - 7cc546a
+     - run ``release-4``
    * - 1.1
      - B
      - b57fb87
@@ -36,8 +36,34 @@ every revision side by side, and ``runs/runs.csv`` lists the runs.
 Release 1.2 (revision C)
 ------------------------
 
-Release 1.2 is revision C, an ECO on the routed top of revision B that fixes
-the BIST start race of run ``bist-race-1``, and it is in progress.
+Release 1.2 is revision C, commit 7cc546a. It closes the BIST start race in
+which a TAP start and a copy of ``CTRL`` that enables tiles reach the core
+within about two cycles of each other (runs ``bist-race-1`` and
+``bist-race-2``). A start is now accepted only with every tile enable low
+in the same cycle as the decision, so it is never accepted and refused
+together, and the strip's copy of the enables is held low while the
+controller runs, so no tile takes a pass during a run. ``ID`` reads
+``0x4C534303`` and ``IDCODE`` ``0x3C5A0001``. The interface manual's section
+BIST gives every meeting of a start with a ``CTRL`` copy to the edge.
+Ports, the other registers, latency, throughput and every mode are those of
+revision B. Integration, section Revision C, says which views to take.
+
+Revision C is an ECO on revision B's routed top (Revision C ECO plan).
+``eco/revc/`` holds the RTL patch, with two assertions, and the bench patch,
+with the runs ``bist_ctrl_start`` and ``bist_ctrl_end`` and exact checks of
+a run's windows at the ports; ``make revc-sources`` applies them to a copy of
+revision B's patched sources. The ECO script ``flow/cuphea_lsc_revc/eco.tcl``
+adds 17 gates and eight tap buffers, carries ``bist_active`` up the strip on
+a trunk of buffers, removes revision B's two gates and two inverters that
+set the old ``ID`` and ``IDCODE`` bits, and adds no register, so the clock
+tree and the chains are revision B's. Sign-off counts 26 cells added, four
+removed, none moved and 69 nets routed again (``revc-eco-1``). A review of
+the plan and the manual added the design review's rows F1 to F5.
+
+Run ``release-4`` built release 1.0, revision B and revision C from a clean
+clone and gave SIGNOFF PASS with ``--release`` at every level and revision,
+in 4 h 36 min (over the bound of four hours; runs\/release-4.rst, section Schedule). Every check of the project's own passed on all three
+(``runs/release-4.rst``). CI passed on a clean clone of 7cc546a.
 
 Release 1.1 (revision B)
 ------------------------

@@ -76,3 +76,4 @@ revc-signoff-1,cuphea_lsc-revc,f3678ec,whole sign-off with --record: SIGNOFF PAS
 revc-flat-1,both,f3678ec,flat timing of revision C with the tiles in every mode at SS and FF: insertion 514.0 / 367.3 ps and skew 79.7 / 63.8 ps,+38.1,0,+9.1,,,,revc-eco-1.rst
 revc-bench-1,cuphea_lsc-revc,a234429,revision C's bench patch on revision B: bist_ctrl_start fails 26 checks and every other run passes; on revision C the sign-off bench passes,,,,,,,revc-bench-1.rst
 revc-mutants-1,cuphea_lsc-revc,2a73248,mutants: sign-off draw 29 of 30 and 17 of 20 (revc-signoff-1); second draw (--seed 2) 26 of 30 and 18 of 20 before and 28 of 30 and 18 of 20 after the runs wtag_bits and tap_running; four survivors argued equivalent at the ports,,,,,,,revc-mutants-1.rst
+release-4,all,7cc546a,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.0 and revisions B and C: 88 steps and 0 failed in 4 h 36 min (over the four-hour bound; the four sign-off runs went one after another behind the timed runs); SIGNOFF PASS at every level and revision with the release bars; layouts equal byte for byte to release-3 and revc-signoff-1,+42.9 tile / +49.8 top / +50.7 revision B / +50.7 revision C / +38.1 flat C,0,+5.8 tile / +9.5 top / +9.5 revisions B and C / +9.1 flat,0,0,10774 / 125550,release-4.rst

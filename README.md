@@ -18,67 +18,69 @@ the west edge and the top's logic and tables in the strip east of it.
 ## Targets and results
 
 Release 1.0 is revision A. Release 1.1 is revision B, an ECO on the routed
-top of release 1.0 that adds `STATUS` bit 7 `table_full` and gives `ID` and
-`IDCODE` the revision's values. Revision C (release 1.2), an ECO on the
-routed top of revision B, is being built and has no figures yet. Both
-released revisions were rebuilt from one clean clone of commit b57fb87 by
-`make signoff SIGNOFF_OPTIONS=--release` as run `release-3`
-(`runs/release-3.rst`), whose release 1.0 layouts are byte for byte those of
-`release-1` (commit e352be0). `runs/runs.csv` lists every run, each with a
-record in `runs/`, and the [Release notes](doc/release_notes.rst) give what
-each release changed. SS is the slow corner (0.63 V, 100 C), FF the fast
-one. The tables have only a typical view, so every figure that rests on them
-is an estimate.
+top of release 1.0 that adds `STATUS` bit 7 `table_full`. Release 1.2 is
+revision C, an ECO on the routed top of revision B that closes the BIST
+start race of the earlier revisions. Each revision has its own `ID` and
+`IDCODE`. All three were rebuilt from one clean clone of commit 7cc546a by
+`make signoff SIGNOFF_OPTIONS=--release` as run `release-4`
+(`runs/release-4.rst`), whose layouts of release 1.0 and revision B are byte
+for byte those of `release-3` (commit b57fb87) and `release-1` (commit
+e352be0). The figures of release 1.0 and revision B below are those of
+`release-3`, which `release-4` gave again; those of revision C are from
+`release-4` and the runs named in its record. `runs/runs.csv` lists every
+run, each with a record in `runs/`, and the [Release notes](doc/release_notes.rst)
+give what each release changed. SS is the slow corner (0.63 V, 100 C), FF
+the fast one. The tables have only a typical view, so every figure that
+rests on them is an estimate.
 
 | target | limit | release 1.0 | revision B (1.1) | revision C (1.2) | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | top +50.7 ps, flat +39.2 ps | pending | `release-3` |
-| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | pending | `release-3` |
-| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | the same | pending | `release-3` |
-| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | the same | pending | `release-3` |
-| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | the same trunk and tile | pending | `release-3` (flow reports) |
-| latency, pass to first request | at most 16 cycles | 13 cycles | 13 cycles | pending | `release-3` (bench `latency`) |
-| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | 1,024 cycles | pending | `release-3` (bench `stream`) |
-| L1 port use, workload | at least 99% | 100% | 100% | pending | `release-3` (bench `workload`) |
-| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | the same tile | pending | `release-3` |
-| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized, 259,844 in all levels | 46,686 placed, 119 more than release 1.0 (the patched RTL synthesizes to 17,541) | pending | `release-3` |
-| ECO bounds of revision B's plan | cells added 150, removed 10, moved 0, nets routed again 500 | | 119, 0, 0, 299 (one released hold buffer resized) | pending | `release-3` |
-| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | the same | pending | `release-3` |
-| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | the same tile | pending | `release-3` (floorplan check) |
-| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | top 5.0% of 46,686 | pending | `release-3` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD and 0.19% on VSS, top 1.62% on VDD and 1.57% on VSS (bumps on a 50 um checkerboard) | top 1.62% on VDD and 1.57% on VSS | pending | `release-3` |
-| channels between tiles | at most 12 um | 6.21 um | the same | pending | `release-3` (floorplan check) |
-| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786, all 36 shift on the final netlists without delays and with the routed delays at SS and FF | top chains 780 to 792, all 36 shift the same ways | pending | `release-3` |
-| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table and workload runs pass on three seeds without delays, and the BIST, faulty-table and table runs with the routed delays at SS and FF | the same runs and `table_full`, each the same ways | pending | `release-3` |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | top 100% (690 lines) and 100% (296 branches) | pending | `release-3` |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 29 and 17 | top 29 and 17 | pending | `release-3` |
-| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses (36 of the tile's 120, 256 of the top's 1,280), and in LVS of the whole GDS | the same windows and LVS | pending | `release-3` |
+| core clock, setup at SS with 5% OCV | 943 ps | tile +42.9 ps, top +49.8 ps, flat +38.4 ps | top +50.7 ps, flat +39.2 ps | top +50.7 ps, flat +38.1 ps | `release-3`, `release-4` |
+| hold at FF | 0 ps | tile +5.8 ps (a lane input against its budget), top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | top +9.5 ps, flat +9.1 ps | `release-3`, `release-4` |
+| clock insertion to any flop, 5% OCV | at most 600 ps | 514.0 ps at SS, 367.3 ps at FF (flat, from the clk pin) | the same | the same | `release-3`, `release-4` |
+| skew across all tiles, 5% OCV and CRPR | at most 100 ps | 79.7 ps at SS, 63.8 ps at FF | the same | the same | `release-3`, `release-4` |
+| clock shares of the plan | trunk 300 ps, tile 210 ps | trunk 272.8 to 282.8 ps, tile 191.2 ps at its latest register (SS, nominal) | the same trunk and tile | the same trunk and tile | `release-3`, `release-4` (flow reports) |
+| latency, pass to first request | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | `release-3`, `release-4` (bench `latency`) |
+| single-line stream, 1,024 passes | at most 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles | `release-3`, `release-4` (bench `stream`) |
+| L1 port use, workload | at least 99% | 100% | 100% | 100% | `release-3`, `release-4` (bench `workload`) |
+| tile size | plan 27,000 cells | 30,272 cells synthesized (LANES = 8, see `runs/lanes-and-first-synthesis.rst`) | the same tile | the same tile | `release-3`, `release-4` |
+| top size | plan 16,000 cells, ceiling 32,000 | 17,668 cells synthesized, 259,844 in all levels | 46,686 placed, 119 more than release 1.0 (the patched RTL synthesizes to 17,541) | 46,708 placed, 26 added and 4 removed against revision B (the patched RTL synthesizes to 17,718) | `release-3`, `release-4` |
+| ECO bounds of each revision's plan | cells added, removed, moved, nets routed again: B 150, 10, 0, 500; C 40, 4, 0, 100 | | 119, 0, 0, 299 (one released hold buffer resized) | 26, 4, 0, 69 | `release-3`, `release-4` |
+| outline | tile at most 10,900 um2, block at most 127,000 um2 | 10,774 um2 and 125,550 um2 | the same | the same | `release-3`, `release-4` |
+| tile utilization and aspect | 54%, 1 to 1.3 | 53.9% at floorplan, 1.24 | the same tile | the same tile | `release-3`, `release-4` (floorplan check) |
+| SLVT share | at most 28% of cells | tile 2.4% of 34,271 cells, top 5.0% of 46,567 (final netlists, SLVT clock cells included) | top 5.0% of 46,686 | top 5.0% of 46,708 | `release-3`, `release-4` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD and 0.19% on VSS, top 1.62% on VDD and 1.57% on VSS (bumps on a 50 um checkerboard) | top 1.62% on VDD and 1.57% on VSS | top 1.62% on VDD | `release-3`, `release-4` |
+| channels between tiles | at most 12 um | 6.21 um | the same | the same | `release-3`, `release-4` (floorplan check) |
+| scan chains | 36, each within 10% of its level's mean | tile chains 2,734 and 2,735 flops, top chains 780 to 786, all 36 shift on the final netlists without delays and with the routed delays at SS and FF | top chains 780 to 792, all 36 shift the same ways | the chains of revision B | `release-3`, `release-4` |
+| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table and workload runs pass on three seeds without delays, and the BIST, faulty-table and table runs with the routed delays at SS and FF | the same runs and `table_full`, each the same ways | the same runs, `table_full`, `bist_ctrl_start` and `bist_ctrl_end`, each the same ways | `release-3`, `release-4` |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | top 100% (690 lines) and 100% (296 branches) | top 100% and 100% | `release-3`, `release-4` |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 29 and 17 | top 29 and 17 | top 29 and 17 | `release-3`, `release-4` |
+| DRC and LVS | clean | tile and top clean in the flow's deck on the windows of 10 um that sign-off chooses (36 of the tile's 120, 256 of the top's 1,280), and in LVS of the whole GDS | the same windows and LVS | the same windows and LVS | `release-3`, `release-4` |
 
 ## Signed off and open
 
-Commit b57fb87 is signed off (run `release-3`). The tile `lsc_tile` and the
-block in release 1.0 and revision B each give SIGNOFF PASS with `--release`,
-and every check of the project's own that `make signoff` runs passes on both
-revisions. The commits after b57fb87 add the BIST start race bench, run
-records and revision C, and no run of `make signoff` on them is recorded.
+Commit 7cc546a is release 1.2 (run `release-4`). The tile `lsc_tile` and
+the block in release 1.0, revision B and revision C each give SIGNOFF PASS
+with `--release`, every check of the project's own that `make signoff` runs
+passes on all three revisions, and revision C's BIST start race bench passes
+all 801 trials at seeds 1, 2 and 3 (`bist-race-2`). The commits after
+7cc546a change documents, run records and the order of `make signoff`'s
+steps, and no layout, RTL, bench or check. CI passed on a clean clone of
+7cc546a (20 steps, none failed, 1,152 s of steps, beside the release run).
 
 Open:
 
-- A BIST start from the TAP can meet a copy of `CTRL` that enables tiles in
-  the core. Run `bist-race-1` (`make bist-race`, `runs/bist-race-1.rst`)
-  sweeps an AHB-Lite write of `CTRL` against a TAP start in steps of 0.1 ns.
-  In release 1.0, 40 of 801 trials break the interface manual (section
-  BIST), 19 with a run that also sets `bist_refused` and 40 with tiles 2 to 7
-  raising `lane_ready` and taking up to 12 passes in the first three cycles
-  of the run. Revision B gives the same trials. Starts through AHB-Lite
-  cannot meet it, because they wait until the core holds the newest `CTRL`.
-  The target fails, so it stays out of `make ci` and `make signoff`.
-- Revision C (release 1.2) is being built to fix that race, because the
-  released RTL is locked. Its patches in `eco/revc/` apply to revision B's
-  sources. The BIST controller refuses a start in the cycle in which the
-  core's copy of `CTRL` enables a tile, the tile enables are held low at the
-  control block while a run goes on, and `ID` and `IDCODE` take new values.
-  Its sign-off has not run yet, and no run of revision C is recorded.
+- `make signoff` took 4 h 36 min in `release-4`, over the bound of four hours.
+  Four timed runs of revision C stood above the sign-off runs in the step
+  table, and the sign-off runs at eight jobs could not share the host with
+  the six timed BIST runs, so the four sign-off runs went one after another
+  from 1 h 3 min into the run. The step table now runs the sign-off runs at
+  six jobs and puts those four timed runs below them. A model of the runner
+  with `release-4`'s step times gives 3 h 11 min to 3 h 38 min for that order. No run of
+  `make signoff` with it is recorded yet.
+- Release 1.0 and revision B still break the interface manual in the BIST
+  start race (`bist-race-1`, `bist-race-2`: 40 of 801 trials), so `make
+  bist-race` fails on them as a listed miss. They lose no lane map.
 
 The [Release notes](doc/release_notes.rst), section Known weaknesses, list
 what the signed-off revisions still lack and where it was found.
@@ -88,7 +90,7 @@ what the signed-off revisions still lack and where it was found.
 | command | does |
 |---|---|
 | `make ci` | the checks that CI runs, listed below, which are the project's test command |
-| `make signoff` | both levels of release 1.0 and revision B from a clean checkout to GDS, each one's whole sign-off, then the project's own checks on the final netlists and layouts, the timed runs and the hand-off views, with independent steps side by side. `SIGNOFF_OPTIONS=--release` applies the release bars, and logs and a schedule go to `build/signoff-logs/` |
+| `make signoff` | both levels of release 1.0 and revisions B and C from a clean checkout to GDS, each one's whole sign-off, then the project's own checks on the final netlists and layouts, the timed runs and the hand-off views, with independent steps side by side. `SIGNOFF_OPTIONS=--release` applies the release bars, and logs and a schedule go to `build/signoff-logs/` |
 | `make revb-sources`, `revb-synth`, `revb-eco`, `revb-route`, `revb-final`, `revb-signoff` | revision B: the patched sources, their synthesis, the ECO on the routed top of release 1.0, the repair rounds and fill, the final database, DEF and GDS, and its sign-off |
 | `make revc-sources`, `revc-synth`, `revc-eco`, `revc-route`, `revc-final`, `revc-signoff` | revision C: revision B's sources with the patches of `eco/revc/`, their synthesis, the ECO on revision B's routed top, the repair rounds and fill, the final database, DEF and GDS, and its sign-off |
 | `make STEP REVISION=revb`, `make STEP REVISION=revc` | a check after sign-off (flat timing, the netlist and timed runs, the floorplan, SLVT and four-state checks, `handoff`) on revision B or C, into build folders of its own |
@@ -105,8 +107,9 @@ what the signed-off revisions still lack and where it was found.
 | `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/` (a revision's block in `build/handoff-revb/` or `build/handoff-revc/`), each read back, and broken copies seen to fail |
 
 `make ci` runs the function checks of the top (`signoff run --only
-lock,design,bench,coverage,mutants`) and revision B's lock, design and bench
-checks on its patched sources, the tile's flow through placement with its
+lock,design,bench,coverage,mutants`), the lock, design and bench checks of
+revisions B and C on their patched sources, revision C's BIST start race
+bench, the tile's flow through placement with its
 floorplan check, the equivalence of the placed tile with the RTL, the SLVT
 share, the tile's flow to its views and the top's synthesis, the scan shift
 through the routed tile's chains, `signoff run --early` on both levels, and
@@ -136,7 +139,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan, grid, scan, clock and routing scripts by level, and the revisions' ECOs |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface manual, design review, scan description, integration notes, revision B's ECO plan, release notes |
+| `doc/` | specification, interface manual, design review, scan description, integration notes, the ECO plans of revisions B and C, release notes |
 | `runs/` | run table, run records, sign-off figures and pictures |
 | `scripts/` | the project's own checks |
 | `tests/` | cases and fault patches for the checks |
