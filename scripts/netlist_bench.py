@@ -126,7 +126,7 @@ def write_shell(args, netlist_path, top, work):
 
 
 def domain_entries(path):
-    """The flops of a chain description whose scan input comes from an element of another clock."""
+    """The flops of a chain description whose scan input comes from an element of another clock branch."""
     if not os.path.isfile(path):
         raise CannotRun(f"no chain description at {path}")
     entries = []
@@ -135,9 +135,10 @@ def domain_entries(path):
         missing = {"chain", "instance", "clock", "kind"} - set(reader.fieldnames or [])
         if missing:
             raise CannotRun(f"{path} has no column {', '.join(sorted(missing))}")
+        key = "branch" if "branch" in reader.fieldnames else "clock"
         previous = None
         for row in reader:
-            if previous and previous["chain"] == row["chain"] and previous["clock"] != row["clock"] \
+            if previous and previous["chain"] == row["chain"] and previous[key] != row[key] \
                     and row["kind"] == "cell":
                 entries.append(row["instance"].replace("\\", ""))
             previous = row

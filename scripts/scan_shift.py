@@ -35,13 +35,17 @@ def reference(name):
     return name if SIMPLE_NAME.match(name) else f"\\{name} "
 
 
+# The top's chain files add the clock branch of each row.
+COLUMNS = ["chain", "position", "instance", "clock", "kind"]
+
+
 def read_chains(path):
     if not os.path.isfile(path):
         raise CannotRun(f"no chain file at {path}")
     chains = {}
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames != ["chain", "position", "instance", "clock", "kind"]:
+        if reader.fieldnames not in (COLUMNS, COLUMNS + ["branch"]):
             raise CannotRun(f"{path} has the columns {reader.fieldnames}")
         for line, row in enumerate(reader, start=2):
             try:
@@ -55,8 +59,9 @@ def read_chains(path):
                 if position != len(entry["cells"]):
                     raise CannotRun(f"{path}:{line} has position {position}, expected {len(entry['cells'])}")
                 entry["cells"].append(name)
-                if not entry["clocks"] or entry["clocks"][-1] != row["clock"]:
-                    entry["clocks"].append(row["clock"])
+                branch = row.get("branch", row["clock"])
+                if not entry["clocks"] or entry["clocks"][-1] != branch:
+                    entry["clocks"].append(branch)
             elif row["kind"] == "lockup":
                 entry["lockups"].append((position, name))
             else:

@@ -102,12 +102,22 @@ foreach half_y $halves half {0 1} {
   }
 }
 
-# strip sinks to the tap of their pair of tiles, by height
+# strip sinks to the taps that the scan stitch chose by height, which the
+# chains' lockup latches follow
+set taps [dict create]
+set handle [open $::env(CLOCK_TAP_FILE)]
+foreach line [lrange [split [string trimright [read $handle] \n] \n] 1 end] {
+  lassign [split $line \t] name tap
+  dict set taps $name $tap
+}
+close $handle
 foreach iterm $strip_sinks {
-  lassign [pin_center $iterm] x y
-  set pair [expr {min(3, max(0, int(($y - $::south_strip) / (2 * $::tile_pitch))))}]
+  set name [[$iterm getInst] getName]
+  if {![dict exists $taps $name]} {
+    error "$name has no strip tap in $::env(CLOCK_TAP_FILE)"
+  }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $pair]
+  $iterm connect [lindex $tap_nets [dict get $taps $name]]
 }
 
 foreach inst $::clock_buffers {

@@ -64,3 +64,4 @@ export SCAN_EXCLUDE = u_control.u_tap.*
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+export CLOCK_TAP_FILE = $(RESULTS_DIR)/clock_taps.tsv

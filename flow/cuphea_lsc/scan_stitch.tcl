@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common scan_links.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -13,10 +14,32 @@ if {$enable eq "NULL"} {
   error "$::env(SCAN_ENABLE_PIN) has no net"
 }
 
+# The trunk gives the strip's flops on the core clock four taps, one beside
+# each pair of tiles, whose branches share only the trunk. The tap of each
+# sink is chosen here by height and kept in a file that the trunk script
+# reads, so that the chains know every change of branch before the tree is
+# built and a later move across a tap's edge changes nothing.
+set ::core_clock [[$block findBTerm clk] getNet]
+if {$::core_clock eq "NULL"} {
+  error "port clk drives no net"
+}
+
+proc strip_tap {inst} {
+  set y [ord::dbu_to_microns [lindex [center $inst] 1]]
+  expr {min(3, max(0, int(($y - $::south_strip) / (2 * $::tile_pitch))))}
+}
+
+proc branch_of {inst clock} {
+  if {$clock ne $::core_clock} {
+    return [$clock getName]
+  }
+  return clock_strip[strip_tap $inst]
+}
+
 # scan cells and their clock branches
 # The first stage of a synchronizer is kept out of the ordering and goes
-# straight ahead of its second stage, so that it feeds nothing but that stage
-# and no chain ends on it.
+# straight ahead of its second stage, on its branch, so that it feeds nothing
+# but that stage and no chain ends on it.
 set cells {}
 set first_stages [dict create]
 foreach inst [$block getInsts] {
@@ -33,7 +56,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
-  lappend cells [list {*}[center $inst] [$clock getName] $inst]
+  lappend cells [list {*}[center $inst] [branch_of $inst $clock] $inst [$clock getName]]
 }
 set total [expr {[llength $cells] + [dict size $first_stages]}]
 
@@ -78,7 +101,8 @@ proc place_at {inst x y} {
 
 set cells [lsort -integer -index 1 $cells]
 set file [open $::env(SCAN_CHAIN_FILE) w]
-puts $file "chain\tposition\tinstance\tclock\tkind"
+puts $file "chain\tposition\tinstance\tclock\tkind\tbranch"
+set taps [dict create]
 set lockups 0
 set floor [[$block getCoreArea] yMin]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -92,12 +116,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict lappend branches [lindex $cell 2] $cell
   }
   set order {}
-  dict for {clock members} $branches {
+  dict for {branch members} $branches {
     set sum 0
     foreach cell $members {
       incr sum [lindex $cell 1]
     }
-    lappend order [list [expr {$sum / [llength $members]}] $clock]
+    lappend order [list [expr {$sum / [llength $members]}] $branch]
   }
 
   set path {}
@@ -124,19 +148,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # stitch, with a lockup latch at each change of branch and at the end
   set previous_net [[$in_gate findITerm Y] getNet]
-  set previous_clock ""
+  set previous_branch ""
   set position 0
   set length 0
   foreach cell $path {
-    lassign $cell x y clock inst
+    lassign $cell x y branch inst clock
     set links [list $inst]
     if {[dict exists $first_stages [$inst getName]]} {
       set links [list [dict get $first_stages [$inst getName]] $inst]
     }
     foreach link $links {
-      if {$previous_clock ne "" && $clock ne $previous_clock} {
+      if {$previous_branch ne "" && $branch ne $previous_branch} {
         set previous_net [add_lockup $block $lockup_master $port $lockups $previous_inst $previous_net]
-        puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup"
+        puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup\t$previous_branch"
+        dict set taps scan_lockup_${port}_$lockups $previous_branch
         incr lockups
       }
       [$link findITerm SI] connect $previous_net
@@ -145,16 +170,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set qn [odb::dbNet_create $block "scan_link_[$link getName]"]
         [$link findITerm QN] connect $qn
       }
-      puts $file "$chain\t$position\t[$link getName]\t$clock\tcell"
+      puts $file "$chain\t$position\t[$link getName]\t$clock\tcell\t$branch"
+      dict set taps [$link getName] $branch
       incr position
       set previous_net $qn
+      set previous_branch $branch
       set previous_clock $clock
       set previous_inst $link
     }
   }
 
   set end_net [add_lockup $block $lockup_master $port $lockups $previous_inst $previous_net]
-  puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup"
+  puts $file "$chain\t$position\tscan_lockup_${port}_$lockups\t$previous_clock\tlockup\t$previous_branch"
+  dict set taps scan_lockup_${port}_$lockups $previous_branch
   incr lockups
 
   # scan output, gated by the qualified enable and buffered at its pin
@@ -178,3 +206,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $file
 
 puts "scan stitch: $total cells in $chains chains, $lockups lockup latches"
+
+# strip taps of every sink of the core clock but the tiles', for the trunk
+set file [open $::env(CLOCK_TAP_FILE) w]
+puts $file "instance\ttap"
+set counts {0 0 0 0}
+set written [dict create]
+foreach iterm [$::core_clock getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match u_tile* [$inst getName]] || [dict exists $written [$inst getName]]} {
+    continue
+  }
+  dict set written [$inst getName] 1
+  if {[dict exists $taps [$inst getName]]} {
+    set tap [string range [dict get $taps [$inst getName]] end end]
+  } else {
+    set tap [strip_tap $inst]
+  }
+  puts $file "[$inst getName]\t$tap"
+  lset counts $tap [expr {[lindex $counts $tap] + 1}]
+}
+close $file
+puts "scan stitch: core clock sinks on strip taps 0 to 3: $counts"
