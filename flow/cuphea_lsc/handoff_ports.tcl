@@ -44,6 +44,12 @@ if {$side eq "routed"} {
   # session gets the same delays counted from the clock port, with that
   # register's arrival added.
   foreach line [split $text \n] {
+    # The TAP's inputs count from the falling edge. The clock tree's delay
+    # is taken from its rising edge, a few picoseconds from its falling one.
+    set edge rise
+    if {[regsub { -clock_fall} $line {} line]} {
+      set edge fall
+    }
     if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.*)\}\] \[get_ports \{(.*)\}\]$} \
         $line -> direction delay clock side_name reference port]} continue
     # A launch takes the register's late arrival for setup and its early one
@@ -56,7 +62,8 @@ if {$side eq "routed"} {
       set latency [get_property [get_pins $reference] arrival_${other}_rise]
       set delay [expr {$delay - $latency}]
     }
-    puts $model_sdc [format "set_%s_delay %.3f -clock %s -%s \[get_ports {%s}\]" $direction $delay $clock $side_name $port]
+    set fall [expr {$edge eq "fall" ? " -clock_fall" : ""}]
+    puts $model_sdc [format "set_%s_delay %.3f -clock %s%s -%s \[get_ports {%s}\]" $direction $delay $clock $fall $side_name $port]
   }
   close $model_sdc
 } else {
