@@ -46,7 +46,9 @@ module lsc_fourstate_netlist_tb;
   wire [35:0] scan_out;
   int unknowns = 0;
   int tap_start = -1;
-  logic [3:0] tap_load;
+  string tap_reset;
+
+  localparam logic [3:0] BIST = 4'b0010;
 
   cuphea_lsc dut (
     .clk              (clk),
@@ -107,47 +109,9 @@ module lsc_fourstate_netlist_tb;
     #10 tck = 1'b0;
   endtask
 
-  // In four-state gates the TAP controller never leaves X, because with
-  // tap_tms high every bit of its next state still depends on its present
-  // state. With +tap_state=N the bench therefore loads the four state flops
-  // with N through their D pins on one TCK edge ahead of the TAP reset, and
-  // the runs cover all 16 values. Every other flop starts unknown.
-  task automatic load_tap_state();
-    tap_load = 4'(tap_start);
-    force dut.\u_control.u_tap.state[0]$_DFF_P_ .D = tap_load[0];
-    force dut.\u_control.u_tap.state[1]$_DFF_P_ .D = tap_load[1];
-    force dut.\u_control.u_tap.state[2]$_DFF_P_ .D = tap_load[2];
-    force dut.\u_control.u_tap.state[3]$_DFF_P_ .D = tap_load[3];
-    #10 tck = 1'b1;
-    #1;
-    release dut.\u_control.u_tap.state[0]$_DFF_P_ .D;
-    release dut.\u_control.u_tap.state[1]$_DFF_P_ .D;
-    release dut.\u_control.u_tap.state[2]$_DFF_P_ .D;
-    release dut.\u_control.u_tap.state[3]$_DFF_P_ .D;
-    #9 tck = 1'b0;
-  endtask
-
-  initial begin
-    // The TAP is reset while rst_n is low. A BIST request that is still
-    // unknown when the core reset ends makes the BIST start unknown in gates.
-    if ($value$plusargs("tap_state=%d", tap_start)) begin
-      $display("FOURSTATE TAP state flops loaded with %0d", tap_start);
-      load_tap_state();
-    end else begin
-      $display("FOURSTATE TAP state flops left unknown");
-    end
-    repeat (5) tck_pulse();
-    #10;
-
-    // core reset, then the fabric's
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge hclk);
-    hresetn = 1'b1;
-    repeat (60) @(negedge clk);
-
-    $display("FOURSTATE check after the TAP, rst_n and hresetn: lane_ready %b l1_req_valid %b pt_rd_ready %b pt_rd_data_valid %b hreadyout %b hresp %b tdo_en %b",
-             lane_ready, l1_req_valid, pt_rd_ready, pt_rd_data_valid, ahb_hreadyout, ahb_hresp, tap_tdo_en);
+  task automatic check_outputs(string when);
+    $display("FOURSTATE check %0s: lane_ready %b l1_req_valid %b pt_rd_ready %b pt_rd_data_valid %b hreadyout %b hresp %b tdo_en %b",
+             when, lane_ready, l1_req_valid, pt_rd_ready, pt_rd_data_valid, ahb_hreadyout, ahb_hresp, tap_tdo_en);
     expect_known("lane_ready", lane_ready, TILES);
     expect_known("l1_req_valid", {6'd0, l1_req_valid}, 2);
     expect_known("pt_rd_ready", {6'd0, pt_rd_ready}, 2);
@@ -155,6 +119,84 @@ module lsc_fourstate_netlist_tb;
     expect_known("ahb_hreadyout", {7'd0, ahb_hreadyout}, 1);
     expect_known("ahb_hresp", {7'd0, ahb_hresp}, 1);
     expect_known("tap_tdo_en", {7'd0, tap_tdo_en}, 1);
+  endtask
+
+  // In four-state gates the TAP controller never leaves X, because with
+  // tap_tms high every bit of its next state still depends on its present
+  // state. With +tap_state=N the bench therefore loads the four state flops
+  // with N through their D pins on one TCK pulse ahead of the TAP reset, and
+  // the runs cover all 16 values. The pulse holds the D pins through both
+  // edges, since some TAP registers are clocked on the falling edge. Every
+  // other flop starts unknown. The module tap_load, written from the
+  // netlist's flop names, does the forcing.
+  lsc_fourstate_tap_load tap_load ();
+
+  task automatic load_tap(bit settings);
+    tap_load.hold_state(4'(tap_start));
+    if (settings)
+      tap_load.hold_settings(BIST, 1'b0, 1'b0);
+    #10 tck = 1'b1;
+    #10 tck = 1'b0;
+    #1;
+    tap_load.release_state();
+    if (settings)
+      tap_load.release_settings();
+    if (tap_load.misloaded() != 0)
+      $fatal(1, "FOURSTATE %0d TAP flops did not take the loaded value", tap_load.misloaded());
+  endtask
+
+  task automatic release_resets();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("tap_reset=%s", tap_reset))
+      tap_reset = "before";
+    if (tap_reset != "before" && tap_reset != "after")
+      $fatal(1, "FOURSTATE +tap_reset=%0s is neither before nor after", tap_reset);
+    void'($value$plusargs("tap_state=%d", tap_start));
+
+    if (tap_reset == "before") begin
+      // The TAP is reset while rst_n is low. A BIST request that is still
+      // unknown when the core reset ends makes the BIST start unknown in gates.
+      if (tap_start >= 0) begin
+        $display("FOURSTATE TAP state flops loaded with %0d, TAP reset before rst_n", tap_start);
+        load_tap(1'b0);
+      end else begin
+        $display("FOURSTATE TAP flops left unknown, TAP reset before rst_n");
+      end
+      repeat (5) tck_pulse();
+      #10;
+      release_resets();
+      repeat (60) @(negedge clk);
+      check_outputs("after the TAP, rst_n and hresetn");
+    end else begin
+      // The core and fabric resets end with TCK idle, and the TAP is reset
+      // 100 core cycles later. The TAP starts as after a power-up under
+      // BIST: the instruction is loaded with BIST and request and scan_mode
+      // with 0, so that the core reset ends on a known request and an
+      // Update-DR would load request. The shift register stays unknown, so
+      // that a TAP reset which passes such an Update-DR shows as an unknown
+      // request and BIST start. Flops that hold an Update-DR until tap_tms
+      // is low stay unknown too, since tap_tms stays high.
+      if (tap_start >= 0) begin
+        $display("FOURSTATE TAP state flops loaded with %0d, instruction BIST, request 0, scan_mode 0, TAP reset after rst_n",
+                 tap_start);
+        load_tap(1'b1);
+      end else begin
+        $display("FOURSTATE TAP flops left unknown, TAP reset after rst_n");
+      end
+      #100;
+      release_resets();
+      repeat (100) @(negedge clk);
+      check_outputs("after rst_n and hresetn, TAP not reset");
+      repeat (5) tck_pulse();
+      repeat (60) @(negedge clk);
+      check_outputs("after the TAP reset");
+    end
 
     if (unknowns != 0) begin
       $display("FOURSTATE FAIL: %0d unknown control outputs", unknowns);
