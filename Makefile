@@ -178,6 +178,4 @@ include netsim.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
-include revb.mk
-include revc.mk
 include bist_race.mk

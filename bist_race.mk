@@ -1,5 +1,5 @@
 # BIST start race: a start from the TAP against a CTRL write, on the RTL of
-# the revision
+# revision D
 
 # Seed 1 writes to the revision's folder, other seeds (other clock phases)
 # to folders of their own. BIST_RACE_RTL may name a patched copy of the RTL.
@@ -13,7 +13,7 @@ BIST_RACE_PLUSARGS ?=
 
 # The bench ends its log with bist race: PASS or FAIL. A log without either
 # fails too.
-bist-race: $(if $(REVISION),$(REVISION)-sources)
+bist-race: $(REVD_STAMP)
 	rm -rf $(BIST_RACE_BUILD) && mkdir -p $(BIST_RACE_BUILD)
 	printf '%s\n' '-f $(BIST_RACE_RTL)/top/files.f' sim/fakeregfile_128x64.sv '-v $(BIST_RACE_CELLS)' \
 	  model/lsc_model_pkg.sv tb/lsc_bist_race_tb.sv > $(BIST_RACE_BUILD)/files.f

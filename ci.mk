@@ -7,14 +7,14 @@ CI_BUILD := $(shell realpath -m build)
 CI_LOGS = $(CI_BUILD)/ci-logs
 CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
 
-CI_STEPS = ci-function ci-function-revb ci-function-revc ci-bist-race-revc \
+CI_STEPS = ci-function ci-bist-race \
   tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
   ci-early-tile ci-top-synth ci-tile-scan ci-early-top fourstate fourstate-bad \
   fourstate-netlist fourstate-netlist-bad
 
-.PHONY: ci ci-steps ci-function ci-function-revb ci-function-revc ci-bist-race-revc ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
+.PHONY: ci ci-steps ci-function ci-bist-race ci-early-tile ci-top-synth ci-tile-scan ci-early-top \
   tile-place-equivalence tile-place-equivalence-bad tile-vt-share vt-share-bad
 
 # Every step runs, whatever failed before it, and each leaves a log and a
@@ -52,22 +52,11 @@ ci_signoff = mkdir -p $(CI_LOGS) && \
 
 # function
 
-ci-function:
+ci-function: top-sources
 	@$(call ci_signoff,signoff/cuphea_lsc.toml,build/signoff/ci-function,--only $(CI_FUNCTION_CHECKS))
 
-# revision B's sources are the released ones with its patches applied
-CI_REVB_CHECKS ?= lock,design,bench
-
-ci-function-revb: revb-sources
-	@$(call ci_signoff,signoff/cuphea_lsc_revb.toml,build/signoff/ci-function-revb,--only $(CI_REVB_CHECKS))
-
-# revision C's sources are revision B's with its own patches, and its BIST
-# start race bench must pass
-ci-function-revc: revc-sources
-	@$(call ci_signoff,signoff/cuphea_lsc_revc.toml,build/signoff/ci-function-revc,--only $(CI_REVB_CHECKS))
-
-ci-bist-race-revc:
-	$(MAKE) --no-print-directory bist-race REVISION=revc
+ci-bist-race:
+	$(MAKE) --no-print-directory bist-race
 
 # placed tile
 
@@ -133,16 +122,16 @@ ci-early-top: $(TOP_NETLIST)
 
 # four-state simulation: no control output unknown after reset
 .PHONY: fourstate fourstate-bad
-fourstate:
-	FOURSTATE_SIM='$(FOURSTATE_SIM)' sh scripts/fourstate.sh
+fourstate: top-sources
+	FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_FILES=$(TOP_FILE_LIST) sh scripts/fourstate.sh
 
 # A copy of the RTL whose SM port valid bit ignores rst_n must fail.
 FOURSTATE_BAD = build/fourstate-bad
-fourstate-bad:
+fourstate-bad: top-sources
 	rm -rf $(FOURSTATE_BAD) && mkdir -p $(FOURSTATE_BAD)
-	cp -r rtl $(FOURSTATE_BAD)/
+	cp -r $(REVD_SOURCES)/rtl $(FOURSTATE_BAD)/
 	patch -s -p1 -d $(FOURSTATE_BAD) < tests/faults/port_valid_no_reset.patch
-	sed -e 's|^rtl/|$(FOURSTATE_BAD)/rtl/|' rtl/top/files.f > $(FOURSTATE_BAD)/files.f
+	sed -e 's|^rtl/|$(FOURSTATE_BAD)/rtl/|' $(RELEASE_FILE_LIST) > $(FOURSTATE_BAD)/files.f
 	@output=$$(FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_FILES=$(FOURSTATE_BAD)/files.f \
 	  FOURSTATE_LOG=$(FOURSTATE_BAD)/fourstate.log sh scripts/fourstate.sh); \
 	status=$$?; echo "$$output"; \
@@ -156,17 +145,21 @@ fourstate-bad:
 # Four-state simulation of the synthesized tile and top, the top reading the
 # tile's netlist, from unknown flops. Each run loads another of the 16 values
 # into the TAP's state flops ahead of its reset, since gates cannot take the
-# controller out of X. FOURSTATE_TAP_STATES=x leaves them unknown, and then
-# the TAP's BIST request makes pt_rd_ready unknown.
+# controller out of X, and runs twice: with the TAP reset while rst_n is low,
+# and 100 core cycles after rst_n and hresetn rise, the TAP then starting
+# under BIST with its shift register unknown. FOURSTATE_TAP_STATES=x leaves
+# the state flops unknown, and then the TAP's BIST request makes pt_rd_ready
+# unknown. FOURSTATE_TAP_RESETS=before or after runs one order.
 .PHONY: fourstate-netlist fourstate-netlist-bad
 FOURSTATE_TILE_NETLIST ?= $(TILE_NETLIST)
 FOURSTATE_TOP_NETLIST ?= $(TOP_NETLIST)
 FOURSTATE_TAP_STATES ?=
+FOURSTATE_TAP_RESETS ?=
 FOURSTATE_NETLIST_BUILD = build/fourstate-netlist
 FOURSTATE_NETLIST = $(PYTHON) scripts/fourstate_netlist.py --simulator '$(FOURSTATE_NETLIST_SIM)' \
   --models $(BLOCK_MODELS) --tile-netlist $(FOURSTATE_TILE_NETLIST) \
   --source sim/fakeregfile_128x64.sv --source tb/lsc_fourstate_netlist_tb.sv \
-  $(addprefix --tap-state ,$(FOURSTATE_TAP_STATES))
+  $(addprefix --tap-state ,$(FOURSTATE_TAP_STATES)) $(addprefix --tap-reset ,$(FOURSTATE_TAP_RESETS))
 
 fourstate-netlist fourstate-netlist-bad: FOURSTATE_THREADS ?= 2
 
@@ -179,11 +172,11 @@ fourstate-netlist: $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_TOP_NETLIST)
 # tile's netlist is the good one, since the fault lies in the top. The RTL
 # check runs on the same copy and is expected to pass it.
 FOURSTATE_NETLIST_BAD = build/fourstate-netlist-bad
-fourstate-netlist-bad: $(FOURSTATE_TILE_NETLIST) $(TOP_TILE_VIEWS)
+fourstate-netlist-bad: $(FOURSTATE_TILE_NETLIST) $(TOP_TILE_VIEWS) top-sources
 	rm -rf $(FOURSTATE_NETLIST_BAD) && mkdir -p $(FOURSTATE_NETLIST_BAD)
-	cp -r rtl $(FOURSTATE_NETLIST_BAD)/
+	cp -r $(REVD_SOURCES)/rtl $(FOURSTATE_NETLIST_BAD)/
 	patch -s -p1 -d $(FOURSTATE_NETLIST_BAD) < tests/faults/ahb_state_no_reset.patch
-	sed -e 's|^rtl/|$(FOURSTATE_NETLIST_BAD)/rtl/|' rtl/top/files.f > $(FOURSTATE_NETLIST_BAD)/files.f
+	sed -e 's|^rtl/|$(FOURSTATE_NETLIST_BAD)/rtl/|' $(RELEASE_FILE_LIST) > $(FOURSTATE_NETLIST_BAD)/files.f
 	$(MAKE) --no-print-directory TOP_BUILD=$(FOURSTATE_NETLIST_BAD) TOP_FILE_LIST=$(FOURSTATE_NETLIST_BAD)/files.f \
 	  THREADS=$(FOURSTATE_THREADS) $(FOURSTATE_NETLIST_BAD)/synth/cuphea_lsc.v
 	@output=$$(FOURSTATE_SIM='$(FOURSTATE_SIM)' FOURSTATE_FILES=$(FOURSTATE_NETLIST_BAD)/files.f \
@@ -195,7 +188,7 @@ fourstate-netlist-bad: $(FOURSTATE_TILE_NETLIST) $(TOP_TILE_VIEWS)
 	  --work $(FOURSTATE_NETLIST_BAD)/netlist); \
 	status=$$?; echo "$$output"; \
 	runs=$$(echo "$$output" | grep -c '^run tap '); \
-	ahb=$$(echo "$$output" | grep -c '^run tap [0-9x]*: FAIL ([0-9]* unknown: .*ahb_hreadyout\[0\]'); \
+	ahb=$$(echo "$$output" | grep -c '^run tap [0-9x]* [a-z]* rst_n: FAIL ([0-9]* unknown: .*ahb_hreadyout\[0\]'); \
 	if [ $$status -eq 1 ] && [ $$runs -gt 0 ] && [ $$ahb -eq $$runs ] \
 	  && echo "$$output" | grep -q '^fourstate netlist: FAIL (unknown after reset in [0-9]* of [0-9]* runs)$$'; then \
 	  echo "the netlist with an unreset AHB state is rejected in all $$runs runs, as it must be"; \

@@ -1,3 +1,6 @@
+# Not included by the Makefile, whose top is revision D. Revision B's ECO
+# builds with this file at commit 7cc546a.
+
 # revision B: the released RTL and bench with the revision's patches, and
 # the ECO of the routed release 1.0 top
 

@@ -1,3 +1,6 @@
+# Not included by the Makefile, whose top is revision D. Revision C's ECO
+# builds with this file at commit 7cc546a.
+
 # revision C: revision B's patched sources with the revision's own patches,
 # and the ECO of revision B's routed top
 

@@ -1,6 +1,5 @@
 # release: every level from a clean checkout to GDS, the sign-off of each,
-# and the project's own checks on the final netlists and layouts, for
-# release 1.0 and revisions B and C
+# and the project's own checks on the final netlists and layouts
 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CORES ?= 14
@@ -11,127 +10,79 @@ TILE_EXTRACT = build/extract/lsc_tile
 EXTRACT_JOBS ?= 4
 
 # Each step with the threads that its make variables pin, its peak memory in
-# GB, its minutes on this host (from the release run, rounded up) and the
-# steps that write what it reads. STEP@revb runs as make STEP REVISION=revb,
-# and STEP@revc as make STEP REVISION=revc. Revision C's steps take revision
-# B's figures until a release run measures them, and its two new timed runs
-# the bist run's minutes scaled by their simulated time.
+# GB, its minutes on this host (from the release runs, rounded up) and the
+# steps that write what it reads. The two timed bist_ctrl runs take the bist
+# run's minutes scaled by their simulated time.
 # The runner gives each step in turn, down the table, the earliest time at
 # which its threads and memory stay free for its minutes, so the order is
-# that of the longest chain: the flows of every revision, the extraction of
-# each layout, the six timed BIST runs (100 to 110 minutes each), the
-# sign-off runs one after another, then the rest. A sign-off run at six jobs
-# fits beside the six BIST runs in both threads and memory, where one at
-# eight jobs waited for them to end; and no other long timed run may stand
-# above the sign-off runs, or it takes the threads that they need.
+# that of the longest chain: the flows, the extraction of each layout, the
+# timed BIST runs (100 to 110 minutes each), the sign-off runs, then the
+# rest. No other long timed run may stand above the sign-off runs, or it
+# takes the threads that they need.
 #
 # Peak memory is the largest sum of the resident memory of a step's
 # processes, sampled every 2 s on this host: 15.2 GB for the tile's sign-off,
-# 19.1 GB for the top's at -j 6 and 21.1 GB for revision B's at -j 8, 3.9 GB
-# for a timed bench run, 4.8 GB for a timed shift, 2.6 GB for the delay
-# files, 2.0 GB for a flat timing session, of which three run at once, and
-# 4.5 and 5.7 GB for the extraction of the tile and of the top.
-# The flows' figures come from the Peak memory lines of their logs, and
-# revision B's checks take release 1.0's figures.
+# 19.1 GB for the top's at -j 6, 3.9 GB for a timed bench run, 4.8 GB for a
+# timed shift, 2.6 GB for the delay files, 2.0 GB for a flat timing session,
+# of which three run at once, and 4.5 and 5.7 GB for the extraction of the
+# tile and of the top. The flows' figures come from the Peak memory lines of
+# their logs.
 define SIGNOFF_TABLE
 # flows, and the extraction of each layout
 tile-final                              6   2    2
 tile-views                              4   1    1  tile-final
 top-table-lef                           1   1    1
-top-final                               8   3    4  tile-views top-table-lef
-revb-sources                            1   1    1
-revb-synth                              4   1    1  revb-sources tile-views top-table-lef
-revb-final                              8   2    2  top-final revb-synth
-revc-sources                            1   1    1  revb-sources
-revc-synth                              4   1    1  revc-sources tile-views top-table-lef
-revc-final                              8   2    2  revb-final revc-synth
+top-sources                             1   1    1
+top-final                               8   3    5  tile-views top-table-lef top-sources
 tile-extract                            4   5    3  tile-final
 top-extract                             4   6    5  top-final tile-views
-top-extract@revb                        4   6    5  revb-final revb-synth revb-sources tile-views
-top-extract@revc                        4   6    5  revc-final revc-synth revc-sources tile-views
 
 # delay files and the timed BIST runs
 block-delays                            1   3    1  tile-extract top-extract
-block-delays@revb                       1   3    1  tile-extract top-extract@revb
-block-delays@revc                       1   3    1  tile-extract top-extract@revc
-block-bist-timed-SS-bist@revc           1   4  111  block-delays@revc revc-sources
-block-bist-timed-FF-bist@revc           1   4  104  block-delays@revc revc-sources
-block-bist-timed-SS-bist@revb           1   4  111  block-delays@revb revb-sources
-block-bist-timed-FF-bist@revb           1   4  104  block-delays@revb revb-sources
-block-bist-timed-SS-bist                1   4  107  block-delays
-block-bist-timed-FF-bist                1   4  102  block-delays
+block-bist-timed-SS-bist                1   4  111  block-delays top-sources
+block-bist-timed-FF-bist                1   4  104  block-delays top-sources
 
 # sign-off runs
 tile-signoff                            6  16   22  tile-final
 top-signoff                             6  20   48  top-final tile-views tile-signoff
-revb-signoff                            6  20   48  revb-final revb-synth revb-sources tile-views tile-signoff
-revc-signoff                            6  20   48  revc-final revc-synth revc-sources tile-views tile-signoff
 
 # other timed runs, longest first
-block-bist-timed-SS-bist_ctrl_end@revc  1   4   55  block-delays@revc revc-sources
-block-bist-timed-FF-bist_ctrl_end@revc  1   4   52  block-delays@revc revc-sources
-block-bist-timed-SS-bist_ctrl_start@revc 1  4   50  block-delays@revc revc-sources
-block-bist-timed-FF-bist_ctrl_start@revc 1  4   47  block-delays@revc revc-sources
-block-scan-shift-timed-SS@revc          1   5   20  block-delays@revc
-block-scan-shift-timed-FF@revc          1   5   19  block-delays@revc
-block-scan-shift-timed-SS@revb          1   5   20  block-delays@revb
-block-scan-shift-timed-FF@revb          1   5   19  block-delays@revb
-block-scan-shift-timed-SS               1   5   17  block-delays
-block-scan-shift-timed-FF               1   5   17  block-delays
+block-bist-timed-SS-bist_ctrl_end       1   4   55  block-delays top-sources
+block-bist-timed-FF-bist_ctrl_end       1   4   52  block-delays top-sources
+block-bist-timed-SS-bist_ctrl_start     1   4   50  block-delays top-sources
+block-bist-timed-FF-bist_ctrl_start     1   4   47  block-delays top-sources
+block-scan-shift-timed-SS               1   5   20  block-delays
+block-scan-shift-timed-FF               1   5   19  block-delays
 block-scan-shift-timed-bad              1   5   17  block-delays
-block-bist-timed-SS-table_full@revc     1   4   11  block-delays@revc revc-sources
-block-bist-timed-FF-table_full@revc     1   4   11  block-delays@revc revc-sources
-block-bist-timed-SS-table_full@revb     1   4   11  block-delays@revb revb-sources
-block-bist-timed-FF-table_full@revb     1   4   11  block-delays@revb revb-sources
-block-bist-timed-SS-bist_fault@revc     1   4    7  block-delays@revc revc-sources
-block-bist-timed-FF-bist_fault@revc     1   4    7  block-delays@revc revc-sources
-block-bist-timed-SS-bist_fault@revb     1   4    7  block-delays@revb revb-sources
-block-bist-timed-FF-bist_fault@revb     1   4    7  block-delays@revb revb-sources
-block-bist-timed-SS-bist_fault          1   4    7  block-delays
-block-bist-timed-FF-bist_fault          1   4    6  block-delays
-block-bist-timed-SS-table@revc          1   4    3  block-delays@revc revc-sources
-block-bist-timed-FF-table@revc          1   4    3  block-delays@revc revc-sources
-block-bist-timed-SS-table@revb          1   4    3  block-delays@revb revb-sources
-block-bist-timed-FF-table@revb          1   4    3  block-delays@revb revb-sources
-block-bist-timed-SS-table               1   4    3  block-delays
-block-bist-timed-FF-table               1   4    3  block-delays
+block-bist-timed-SS-table_full          1   4   11  block-delays top-sources
+block-bist-timed-FF-table_full          1   4   11  block-delays top-sources
+block-bist-timed-SS-bist_fault          1   4    7  block-delays top-sources
+block-bist-timed-FF-bist_fault          1   4    7  block-delays top-sources
+block-bist-timed-SS-table               1   4    3  block-delays top-sources
+block-bist-timed-FF-table               1   4    3  block-delays top-sources
 block-bist-timed-bad                    1   4    3  block-delays
 block-bist-timed-watch-bad              1   4    3  block-delays
 block-delays-bad                        1   1    1  tile-extract top-extract
 
 # checks on the final netlists and layouts
-flat-timing                             6   6    1  tile-extract top-extract
-flat-timing@revb                        6   6    2  tile-extract top-extract@revb
-flat-timing@revc                        6   6    2  tile-extract top-extract@revc
+flat-timing                             6   6    2  tile-extract top-extract
 block-scan-shift                        4   3    1  tile-final top-final tile-extract top-extract
-block-scan-shift@revb                   4   3    1  tile-final revb-final tile-extract top-extract@revb
-block-scan-shift@revc                   4   3    1  tile-final revc-final tile-extract top-extract@revc
-block-bist-netlist                      4   3    1  tile-extract top-extract
-block-bist-netlist@revb                 4   3    2  tile-extract top-extract@revb revb-sources
-block-bist-netlist@revc                 4   3    2  tile-extract top-extract@revc revc-sources
-bist-race@revc                          1   1    3  revc-sources
+block-bist-netlist                      4   3    2  tile-extract top-extract top-sources
+bist-race                               1   1    3  top-sources
 tile-scan-shift                         4   1    1  tile-final
 flat-timing-bad                         2   2    2  tile-extract top-extract
 block-scan-shift-bad                    4   3    1  tile-final top-final tile-extract top-extract
 block-bist-netlist-bad                  4   3    1  tile-extract top-extract
 tile-check-floorplan                    1   1    1  tile-final
 top-check-floorplan                     1   1    1  top-final tile-views
-top-check-floorplan@revb                1   1    1  top-final tile-views revb-final
-top-check-floorplan@revc                1   1    1  top-final tile-views revc-final
 vt-share-final                          1   1    1  tile-extract top-extract
-vt-share-final@revb                     1   1    1  tile-extract top-extract@revb
-vt-share-final@revc                     1   1    1  tile-extract top-extract@revc
-fourstate                               4   2    1
-fourstate-bad                           4   2    1
+fourstate                               4   2    1  top-sources
+fourstate-bad                           4   2    1  top-sources
 fourstate-netlist                       2   1    1  tile-final top-final
-fourstate-netlist@revb                  2   1    1  tile-final revb-synth
-fourstate-netlist@revc                  2   1    1  tile-final revc-synth
-fourstate-netlist-bad                   2   1    1  tile-final tile-views
+fourstate-netlist-bad                   2   1    1  tile-final tile-views top-sources
 
 # hand-off views
 handoff                                 2   2    2  tile-final tile-views top-final
-handoff@revb                            2   2    1  handoff revb-final revb-sources
-handoff@revc                            2   2    1  handoff revc-final revc-sources
 handoff-bad                             2   2    1  handoff
 endef
 

@@ -1,29 +1,29 @@
 {
   "top": "cuphea_lsc",
   "files": [
-    "rtl/lib/lsc_sync.sv",
-    "rtl/lib/lsc_clock_gate.sv",
-    "rtl/tile/lsc_tile_input.sv",
-    "rtl/tile/lsc_tile_check.sv",
-    "rtl/tile/lsc_tile_sort_layer.sv",
-    "rtl/tile/lsc_tile_payload.sv",
-    "rtl/tile/lsc_tile_gather.sv",
-    "rtl/tile/lsc_tile_mask.sv",
-    "rtl/tile/lsc_tile_merge.sv",
-    "rtl/tile/lsc_tile_hold.sv",
-    "rtl/tile/lsc_tile_queue.sv",
-    "rtl/tile/lsc_tile.sv",
-    "rtl/top/lsc_req_tx.sv",
-    "rtl/top/lsc_req_rx.sv",
-    "rtl/top/lsc_ahb_regs.sv",
-    "rtl/top/lsc_req_counter.sv",
-    "rtl/top/lsc_core_regs.sv",
-    "rtl/top/lsc_bist_ctrl.sv",
-    "rtl/top/lsc_tap.sv",
-    "rtl/top/lsc_control.sv",
-    "rtl/top/lsc_ptab.sv",
-    "rtl/top/lsc_sm_port.sv",
-    "rtl/top/cuphea_lsc.sv"
+    "build/revd/src/rtl/lib/lsc_sync.sv",
+    "build/revd/src/rtl/lib/lsc_clock_gate.sv",
+    "build/revd/src/rtl/tile/lsc_tile_input.sv",
+    "build/revd/src/rtl/tile/lsc_tile_check.sv",
+    "build/revd/src/rtl/tile/lsc_tile_sort_layer.sv",
+    "build/revd/src/rtl/tile/lsc_tile_payload.sv",
+    "build/revd/src/rtl/tile/lsc_tile_gather.sv",
+    "build/revd/src/rtl/tile/lsc_tile_mask.sv",
+    "build/revd/src/rtl/tile/lsc_tile_merge.sv",
+    "build/revd/src/rtl/tile/lsc_tile_hold.sv",
+    "build/revd/src/rtl/tile/lsc_tile_queue.sv",
+    "build/revd/src/rtl/tile/lsc_tile.sv",
+    "build/revd/src/rtl/top/lsc_req_tx.sv",
+    "build/revd/src/rtl/top/lsc_req_rx.sv",
+    "build/revd/src/rtl/top/lsc_ahb_regs.sv",
+    "build/revd/src/rtl/top/lsc_req_counter.sv",
+    "build/revd/src/rtl/top/lsc_core_regs.sv",
+    "build/revd/src/rtl/top/lsc_bist_ctrl.sv",
+    "build/revd/src/rtl/top/lsc_tap.sv",
+    "build/revd/src/rtl/top/lsc_control.sv",
+    "build/revd/src/rtl/top/lsc_ptab.sv",
+    "build/revd/src/rtl/top/lsc_sm_port.sv",
+    "build/revd/src/rtl/top/cuphea_lsc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,7 +60,7 @@
     "files": [
       "sim/fakeregfile_128x64.sv",
       "model/lsc_model_pkg.sv",
-      "tb/lsc_tb.sv"
+      "build/revd/src/tb/lsc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,15 +69,15 @@
       "+test=workload",
       "+test=stream",
       "+test=latency",
-      "+test=backpressure",
-      "+test=partial",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=table",
+      "+test=backpressure+fairness",
+      "+test=partial+wtag_bits",
+      "+test=resets+tap_running",
+      "+test=reset_sweep+status_cut",
+      "+test=table+bist_fault+tap_power_up",
+      "+test=table_full",
       "+test=bist",
-      "+test=bist_fault",
-      "+test=scan",
-      "+test=refusal"
+      "+test=scan+bist_ctrl_end",
+      "+test=refusal+bist_ctrl_start"
     ]
   },
   "spec": "doc/specification.rst",

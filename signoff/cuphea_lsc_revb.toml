@@ -1,3 +1,5 @@
+# Revision B, an ECO whose build the Makefile no longer includes; it runs at
+# commit 7cc546a.
 include = ["signoff/cuphea_lsc.limits.toml", "flow/cuphea_lsc/bump_sources.toml", "signoff/cuphea_lsc_setup.toml"]
 name = "cuphea_lsc-revb"
 design = "designs/cuphea_lsc_revb.json"

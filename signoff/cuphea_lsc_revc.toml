@@ -1,3 +1,5 @@
+# Revision C, an ECO whose build the Makefile no longer includes; it runs at
+# commit 7cc546a.
 include = ["signoff/cuphea_lsc.limits.toml", "flow/cuphea_lsc/bump_sources.toml", "signoff/cuphea_lsc_setup.toml"]
 name = "cuphea_lsc-revc"
 design = "designs/cuphea_lsc_revc.json"

@@ -100,16 +100,11 @@ from = ["u_control.u_core_regs.snapshot"]
 to = ["u_control.u_ahb_regs.ahb_hrdata"]
 reason = "held by the core side after a read command; the fabric side takes it on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_control.u_tap.scan_mode"]
-reason = "SCAN_CFG changes only by a TAP update while the tester holds the block in test; outside shift scan_en is low, so the qualified scan enable stays low whatever its value"
-
 # structure
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the top's scan chains, one at the change from the fabric branch to the core branch and one at the end of each chain"
+reason = "lockup latches of the top's scan chains, one at each change of clock branch and one at the end of each chain"
 
 [[allow]]
 what = "constant_output"
