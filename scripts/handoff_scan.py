@@ -9,6 +9,7 @@ import sys
 TILES = 8
 TILE_CHAINS = 4
 FIRST_TOP_CHAIN = 32
+COLUMNS = {"chain", "position", "instance", "clock", "kind"}
 
 
 def fail(message):
@@ -24,17 +25,18 @@ def read_chains(path):
     except OSError as error:
         fail(f"could not read {path}: {error.strerror}")
     for number, row in enumerate(rows, start=2):
-        if set(row) != {"chain", "position", "instance", "clock", "kind"} or None in row.values():
+        # the top's files add the clock branch of each row
+        if set(row) not in (COLUMNS, COLUMNS | {"branch"}) or None in row.values():
             fail(f"{path}, line {number}: not a chain file row")
         if row["kind"] not in ("cell", "lockup"):
             fail(f"{path}, line {number}: unknown kind {row['kind']}")
         name = re.sub(r"\\(.)", r"\1", row["instance"])
         chains.setdefault(int(row["chain"]), []).append(
-            (int(row["position"]), name, row["clock"], row["kind"]))
+            (int(row["position"]), name, row["clock"], row["kind"], row.get("branch", row["clock"])))
     if not chains:
         fail(f"{path} holds no chain")
     for chain, rows in chains.items():
-        positions = [position for position, _, _, kind in rows if kind == "cell"]
+        positions = [row[0] for row in rows if row[3] == "cell"]
         if positions != list(range(len(positions))):
             fail(f"{path}: the flops of chain {chain} are not numbered 0 to {len(positions) - 1} in order")
     return chains
@@ -59,7 +61,7 @@ def read_cells(path):
 
 def check_cells(chains, cells, source):
     for chain, rows in chains.items():
-        for _, name, _, kind in rows:
+        for _, name, _, kind, _ in rows:
             cell = cells.get(name)
             if cell is None:
                 fail(f"chain {chain} of {source} names {name}, which the netlist lacks")
@@ -71,6 +73,10 @@ def check_cells(chains, cells, source):
 def summary(chain, rows, clocks, scan_in, scan_out, order_source):
     flops = [row for row in rows if row[3] == "cell"]
     lockups = [row for row in rows if row[3] == "lockup"]
+    branches = []
+    for row in flops:
+        if not branches or branches[-1] != row[4]:
+            branches.append(row[4])
     return {
         "chain": chain,
         "scan_in": scan_in,
@@ -78,6 +84,7 @@ def summary(chain, rows, clocks, scan_in, scan_out, order_source):
         "flops": len(flops),
         "lockup_latches": len(lockups),
         "clocks": " ".join(clocks),
+        "clock_branches": " ".join(branches),
         "flop_edge": "rising",
         "lockup_latch": "DLL, transparent while its clock is low",
         "output_polarity": "inverted" if len(flops) % 2 else "true",
@@ -88,7 +95,7 @@ def summary(chain, rows, clocks, scan_in, scan_out, order_source):
 
 
 def order_rows(chain, rows, prefix, clock):
-    for position, name, net, kind in rows:
+    for position, name, net, kind, branch in rows:
         yield {
             "chain": chain,
             "position": position,
@@ -96,6 +103,7 @@ def order_rows(chain, rows, prefix, clock):
             "kind": "flop" if kind == "cell" else "lockup latch",
             "clock_port": clock(net),
             "clock_net": prefix + net,
+            "clock_branch": branch if branch.startswith("clock_strip") else prefix + branch,
         }
 
 
@@ -153,7 +161,7 @@ def main():
                 order.extend(order_rows(block_chain, tile_chains[chain], f"u_tile{tile}/", lambda net: "clk"))
         for chain in sorted(chains):
             block_chain = FIRST_TOP_CHAIN + chain
-            clocks = sorted({clock for _, _, clock, _ in chains[chain]})
+            clocks = sorted({row[2] for row in chains[chain]})
             rows.append(summary(block_chain, chains[chain], clocks, f"scan_in[{block_chain}]",
                                 f"scan_out[{block_chain}]", f"{args.chains}, chain {chain}"))
             order.extend(order_rows(block_chain, chains[chain], "", lambda net: net))
