@@ -4,19 +4,19 @@ cuphea_lsc,bench_latency_cycles,13
 cuphea_lsc,bench_line_stream_cycles,1024
 cuphea_lsc,bench_workload_from_ns,444
 cuphea_lsc,bench_workload_to_ns,3273
-cuphea_lsc,cell_area_um2,4925.97
+cuphea_lsc,cell_area_um2,4811.39
 cuphea_lsc,core_area_um2,125550
 cuphea_lsc,die_area_um2,125550
-cuphea_lsc,excepted_endpoints,2808
+cuphea_lsc,excepted_endpoints,432
 cuphea_lsc,exceptions,19
-cuphea_lsc,hold_slack_ns,0.009474
+cuphea_lsc,hold_slack_ns,0.009377
 cuphea_lsc,max_delays_ns,5.943
 cuphea_lsc,period_ns,0.943
-cuphea_lsc,power_mw,108.038
-cuphea_lsc,setup_slack_ns,0.04982
-cuphea_lsc,synth_cells,17668
-cuphea_lsc,timed_endpoints,34203
-cuphea_lsc,wire_length_um,479005
+cuphea_lsc,power_mw,108.171
+cuphea_lsc,setup_slack_ns,0.058353
+cuphea_lsc,synth_cells,17188
+cuphea_lsc,timed_endpoints,34284
+cuphea_lsc,wire_length_um,464321
 cuphea_lsc-revb,bench_l1_port_util_pct,100
 cuphea_lsc-revb,bench_latency_cycles,13
 cuphea_lsc-revb,bench_line_stream_cycles,1024
