@@ -3,14 +3,14 @@ Interface
 
 This manual defines what cuphea-lsc shows at its ports and registers. It is
 complete enough to verify the block from, and it is the reference that the
-model in ``model/`` follows. It covers revision A (release 1.0), revision B
-and revision C. Revision B adds ``STATUS`` bit 7, revision C keeps it and
-changes only the outcome of a BIST start that meets a copy of ``CTRL``
-(section BIST), and each revision has its own values of ``ID`` and
-``IDCODE``. Times are in core clock cycles unless a unit is given. A transfer
-on a valid/ready interface happens on a rising edge of the interface's clock
-at which valid and ready are both high. The cycle that ends with that edge is
-the transfer's cycle.
+model in ``model/`` follows. It describes revision D, the revision handed over
+for use. Release 1.0 (revision A) and revisions B and C are named only where a
+reader may meet them: their ``ID`` and ``IDCODE`` values, ``STATUS`` bit 7 and
+the BIST start race of release 1.0 and revision B (section BIST). Times are in
+core clock cycles unless a unit is given. A transfer on a valid/ready
+interface happens on a rising edge of the interface's clock at which valid and
+ready are both high. The cycle that ends with that edge is the transfer's
+cycle.
 
 Block ports
 -----------
@@ -79,12 +79,14 @@ tile 0 or SM 0 in the lowest bits. ``LANES`` is 8.
      - in
      - 8 x LANES x 3
      - core
-     - access size code, 0 to 4 for 1, 2, 4, 8 or 16 bytes
+     - access size code, 0 to 4 for 1, 2, 4, 8 or 16 bytes, lane ``i`` of
+       tile ``t`` at bits ``3*(LANES*t + i)`` upward
    * - ``lane_wtag``
      - in
      - 8 x LANES x 8
      - core
-     - warp tag
+     - warp tag, lane ``i`` of tile ``t`` at bits ``8*(LANES*t + i)``
+       upward
    * - ``l1_req_valid``
      - out
      - 2
@@ -154,7 +156,9 @@ tile 0 or SM 0 in the lowest bits. ``LANES`` is 8.
      - in
      - 1
      - TCK
-     - IEEE 1149.1 test access port
+     - test mode select and test data in, changed by the driving device on
+       the falling edge of TCK and sampled on the rising edge, as IEEE 1149.1
+       prescribes
    * - ``tap_tdo``, ``tap_tdo_en``
      - out
      - 1
@@ -180,7 +184,8 @@ Handshake rules
 ---------------
 
 Every ready output of the block (``lane_ready``, ``pt_rd_ready``) and every
-valid output (``l1_req_valid``, ``pt_rd_data_valid``) comes from a register.
+valid output (``l1_req_valid``, ``pt_rd_data_valid``) comes from a register,
+gated only by the qualified scan enable (section Modes).
 A ready output may fall at any time and carries no promise about the next
 cycle. Once ``l1_req_valid`` is high it stays high, with the request's fields
 unchanged, until the request is taken. The block never takes a pass or a read
@@ -239,8 +244,11 @@ the active lanes. Each segment gives one request:
 A tile sends the requests of a pass in increasing order of line tag, and the
 requests of its passes in the order of the passes. A pass with no active lane
 gives no request. A pass that gives ``k`` requests occupies its tile's drain
-for ``k`` cycles. The requests of different tiles of one SM share the SM's L1
-port, and their order between tiles is free.
+for ``k`` cycles, and a pass with no active lane occupies it for one cycle.
+The requests of different tiles of one SM share the SM's L1 port. The tiles
+of one SM that hold a request and have a free entry in their table are
+granted in turn, so each waits for at most three requests of the other
+tiles, whatever the pattern of ``l1_req_ready``.
 
 The lane map is not sent on the L1 port. It is written into the tile's
 pending-request table under the request's ID and is read back on the
@@ -301,9 +309,9 @@ which comes before the request's L1 transfer. It is free again from the second
 edge after the edge that takes the read that frees it, so after a read taken
 on edge ``n`` the tile has a free entry in the cycle that follows edge ``n+2``.
 A table can therefore be full while up to two of its tile's granted requests
-still wait in the SM's L1 queue, with 126 of its IDs seen on the L1 port. In
-revisions B and C, ``STATUS.table_full`` is set by every core cycle in which a
-tile holds a request while its table has no free entry. A cycle with this
+still wait in the SM's L1 queue, with 126 of its IDs seen on the L1 port.
+``STATUS.table_full`` is set by every core cycle in which a tile holds a
+request while its table has no free entry. A cycle with this
 condition that ends on edge ``e`` sets the bit on edge ``e+3``. A read of a
 free entry taken on edge ``n`` is checked in the cycle that ends on edge
 ``n+1`` and sets ``pt_free_read`` on edge ``n+4``, with the same delay, so a
@@ -337,13 +345,13 @@ A read on SM ``s``'s port is taken when ``pt_rd_valid[s]`` and
 exactly one data cycle, in the order of the reads, unless a core reset comes
 first. A read of an outstanding ID returns its lane map and frees the entry.
 
-``pt_rd_ready[s]`` is low while the core is in reset and for a few cycles
-after, from three edges after BIST ``running`` rises to three edges after
-it falls (edges ``f`` and ``r`` of section BIST), and while the qualified scan
-enable is high. Otherwise it is high, so each SM can read once a cycle. A read
-taken in the first edges of a run, before ``pt_rd_ready`` falls, returns all
-zeros like the reads of free entries and of other SMs' IDs below, because
-every entry is free when a run starts.
+``pt_rd_ready[s]`` is low while the core is in reset and until edge ``R + 3``
+(section BIST), from three edges after BIST ``running`` rises to three edges
+after it falls (edges ``f`` and ``r`` of section BIST), and while the
+qualified scan enable is high. Otherwise it is high, so each SM can read once
+a cycle. A read taken in the first edges of a run, before ``pt_rd_ready``
+falls, returns all zeros like the reads of free entries and of other SMs' IDs
+below, because every entry is free when a run starts.
 
 .. list-table::
    :header-rows: 1
@@ -374,13 +382,28 @@ the two ports never meet, because each SM reads only its own tables.
 AHB-Lite registers
 ------------------
 
-The AHB-Lite slave runs on ``hclk`` and decodes ``ahb_haddr[11:0]``. Every
-access is taken as a 32-bit word access. Reads of unmapped addresses return
-zero and writes to them are ignored, with an OKAY response. Registers kept in
-the core domain are read through a snapshot: the slave holds
-``ahb_hreadyout`` low while it asks the core for a copy and waits for the
-acknowledge, which takes about 6 to 12 fabric cycles. Writes that act in the
-core (clears and BIST starts) wait for the core's acknowledge in the same way.
+The AHB-Lite slave runs on ``hclk`` and decodes ``ahb_haddr[11:0]``.
+``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, so every access reads or
+writes the whole word at ``ahb_haddr[11:2]``. Reads of unmapped addresses
+return zero and writes to them are ignored, with an OKAY response. Writes to
+``ID`` and ``BIST_STATUS`` are ignored, with an OKAY response.
+
+Registers kept in the core domain are read through a snapshot. The slave
+holds ``ahb_hreadyout`` low while it asks the core for a copy and waits for
+the acknowledge, which takes 4 to 15 fabric cycles at the rated clocks. An
+access alone waits 4 or 5 cycles, for its request and its acknowledge to
+pass their synchronizers. It waits longest when ``CTRL`` writes just before
+it are still being copied into the core (subsection Configuration), because
+it is launched only once the core holds the newest ``CTRL``: it then waits
+for a copy still in its handshake to finish, for the next copy's
+acknowledge and for its own. Writes that act in the core (clears and BIST
+starts) wait for the core's acknowledge in the same way.
+
+The accesses that need the core are the reads of ``STATUS``,
+``BIST_STATUS`` and the two counters, the writes to ``STATUS`` and the
+counters, and the writes to ``BIST_CTRL`` with bit 0 set. A write to
+``BIST_CTRL`` with bit 0 clear starts nothing and ends with OKAY after one
+wait state. Accesses to the other registers complete without wait states.
 
 .. list-table::
    :header-rows: 1
@@ -395,13 +418,14 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
      - ``ID``
      - RO
      - fabric
-     - ``0x4C534301`` in revision A, ``0x4C534302`` in revision B and
-       ``0x4C534303`` in revision C
+     - ``0x4C534304`` in revision D (``0x4C534301`` in revision A,
+       ``0x4C534302`` in revision B and ``0x4C534303`` in revision C)
    * - 0x004
      - ``CTRL``
      - RW
      - fabric
-     - bits 7 to 0 ``tile_enable``; reset 0
+     - bits 7 to 0 ``tile_enable``; reset 0. Bits 31 to 8 read 0, and writes
+       to them are ignored
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -460,10 +484,17 @@ core (clears and BIST starts) wait for the core's acknowledge in the same way.
    * - 7
      - ``table_full``
      - a core cycle in which a tile holds a request while its table has no
-       free entry (section Requests), in revisions B and C
+       free entry (section Requests)
 
-Bit 7 exists in revisions B and C. In revision A it reads 0 and writes to it
+Bit 7 exists from revision B on. In revision A it reads 0 and writes to it
 are ignored.
+
+A pass sets bits 0 to 2 on edge ``n + 4``, where ``n`` is the edge on which
+it enters its tile's input register. That is the pass's transfer edge unless
+the tile holds in the cycle of the transfer. The pass then waits in the skid
+register and enters on the next edge on which the tile advances. Either way
+the bits are set eight or more edges before the pass's first request is
+valid on the L1 port (subsection Latency and throughput).
 
 Writing 1 to a ``STATUS`` bit clears it. A bit set in the same core cycle as
 its clear stays set. A counter write clears the counter. A request taken in
@@ -490,7 +521,8 @@ the expected word. A run takes 1,310 core cycles, from the edge on which
 ``running`` rises to the edge on which it falls.
 
 A start comes from AHB (``BIST_CTRL`` bit 0) or from the TAP (instruction
-``BIST``). Each crosses into the core as a level request with acknowledge.
+``BIST``). The AHB-Lite start crosses into the core as a level request with
+acknowledge, and the TAP start as a rise of the TAP's ``request`` level.
 
 .. list-table::
    :header-rows: 1
@@ -519,22 +551,27 @@ fall three edges after ``running`` rises and rise three edges after it falls,
 so reads can still be taken in the run's first cycles. Subsection Start timing
 gives the exact windows. A copy of ``CTRL`` that reaches the core during a
 run is kept, and the tiles that it enables take passes only after the run.
-A new run clears ``fail`` and ``table_fail``. They read 0 in ``BIST_STATUS``
-while ``running`` is 1, except in the run's last core cycle, in which they
-take the run's result. One cycle later ``running`` falls and ``done`` rises.
-They keep the result until the next run starts or the core reset. The table
-contents after a run are unspecified, which no read can see, because every
-entry is free.
+A new run clears ``done``, ``fail`` and ``table_fail`` on edge ``a``
+(subsection Start timing). ``fail`` and ``table_fail`` read 0 in
+``BIST_STATUS`` while ``running`` is 1, except in the run's last core cycle,
+in which they take the run's result. One cycle later ``running`` falls and
+``done`` rises. They keep the result until the next run starts or the core
+reset. The table contents after a run are unspecified, which no read can see,
+because every entry is free.
 
 Start timing
 ~~~~~~~~~~~~
 
-The cycles below are those of revision C, counted in core clock edges. Edge
-``s`` is the edge on which a start, after its synchronizer, reaches the BIST
-controller, and edge ``c`` is the edge on which the core's copy of ``CTRL``
-changes. A run begins on edge ``a``, on which ``running`` rises, and ends on
-edge ``e``, on which ``running`` falls and ``done`` rises. The ports show the
-run between edges ``f = a + 3`` and ``r = e + 3``.
+The cycles below are counted in core clock edges. Edge ``s`` is the edge on
+which a start, after its synchronizer, reaches the BIST controller, and edge
+``c`` is the edge on which the core's copy of ``CTRL`` changes. An AHB-Lite
+start reaches the controller 6 to 8 core edges before the rising edge of
+``hclk`` on which its ``BIST_CTRL`` write completes. A TAP start reaches it on
+the third rising edge of ``clk`` after the rising edge of TCK on which
+``request`` rises (section Test access port), or on the fourth when the two
+edges nearly coincide. A run begins on edge ``a``, on which ``running``
+rises, and ends on edge ``e``, on which ``running`` falls and ``done`` rises.
+The ports show the run between edges ``f = a + 3`` and ``r = e + 3``.
 
 .. list-table:: Outputs during a run
    :header-rows: 1
@@ -771,15 +808,18 @@ Release 1.0 and revision B do not meet these rules in the race window. A TAP
 start on the edge of a copy that enables the tiles gives a run with
 ``bist_refused`` set, and a copy one to three edges after the start lets
 tiles 2 to 7 take passes in the run's first cycles (run ``bist-race-1``,
-40 of 801 trials).
+40 of 801 trials). Revision D keeps the fix of revision C, whose BIST
+controller and strip stages it shares. Release 1.0 and revisions B and C are
+no longer handed over for use.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has no
-reset pin and is reset by five rising edges of TCK with ``tap_tms`` high.
-Test-Logic-Reset selects ``IDCODE``. The instruction register captures
-``0101``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its updates of
+``BIST`` and ``SCAN_CFG`` take effect after Update-DR, on the edge given
+below. It has no reset pin and is reset by five rising edges of TCK with
+``tap_tms`` high. Test-Logic-Reset selects ``IDCODE``. The instruction
+register captures ``0101``.
 
 .. list-table::
    :header-rows: 1
@@ -792,13 +832,14 @@ Test-Logic-Reset selects ``IDCODE``. The instruction register captures
    * - ``IDCODE``
      - 0001
      - 32
-     - ``0x1C5A0001`` in revision A, ``0x2C5A0001`` in revision B and
-       ``0x3C5A0001`` in revision C; the version field (bits 31 to 28) is 1, 2
-       and 3
+     - ``0x4C5A0001`` in revision D (``0x1C5A0001`` in revision A,
+       ``0x2C5A0001`` in revision B and ``0x3C5A0001`` in revision C). The
+       version field (bits 31 to 28) is the revision's number, 4 in
+       revision D
    * - ``BIST``
      - 0010
      - 12
-     - captures ``{table_fail[7:0], fail, done, running, request}``; the
+     - captures ``{table_fail[7:0], fail, done, running, request}``; an
        update sets ``request`` from bit 0
    * - ``SCAN_CFG``
      - 0011
@@ -809,11 +850,19 @@ Test-Logic-Reset selects ``IDCODE``. The instruction register captures
      - 1
      - captures 0
 
-The instruction register and the update stages of ``BIST`` and ``SCAN_CFG``
-take their new value on the falling edge of TCK in Update-IR and Update-DR.
-The controller enters Test-Logic-Reset on the fifth rising edge with
-``tap_tms`` high, and the falling edge that follows selects ``IDCODE`` and
-clears ``scan_mode`` and ``request``.
+Bits 11 to 1 of ``IDCODE`` are 0, because no manufacturer code is assigned,
+so the value is not a registered IEEE 1149.1 identity.
+
+The instruction register takes its new value on the falling edge of TCK in
+Update-IR. An update of ``BIST`` or ``SCAN_CFG`` in Update-DR takes effect
+on the next rising edge of TCK with ``tap_tms`` low. That is the edge from
+Update-DR to Run-Test/Idle or, when the controller goes on from Update-DR to
+Select-DR-Scan, the later edge into Capture-DR or Capture-IR. A rising edge
+with ``tap_tms`` high never sets ``request`` or ``scan_mode``, and the rising
+edge that enters Test-Logic-Reset clears both. Five rising edges with
+``tap_tms`` high therefore reset the TAP from any state without setting
+either. The controller is in Test-Logic-Reset after the fifth of them at the
+latest, and the falling edge that follows selects ``IDCODE``.
 
 ``request`` is the TAP's BIST start level. A start needs it to rise, so
 software writes 1 to start and 0 before the next start. The BIST result bits
@@ -857,9 +906,10 @@ Resets
 ------
 
 Every reset is active low and acts synchronously. ``rst_n`` first passes a
-two-flop synchronizer, and ``hresetn`` is synchronous to ``hclk``. The minimum lengths below cover the
-synchronizers, the reset pipeline to the tiles and every handshake that a reset
-must clear.
+two-flop synchronizer, and ``hresetn`` is synchronous to ``hclk``. The
+minimum lengths below cover the synchronizers, the reset pipeline to the
+tiles and every handshake that a reset must clear. They hold at the rated
+clocks (core 943 ps, fabric 2.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -889,15 +939,21 @@ A reset of one domain alone does the following.
   not yet answered. No valid output rises until a new pass or read is taken.
   All IDs become free. ``CTRL`` is copied in again once the reset ends, so
   tiles accept passes again a few cycles later without software. While the
-  fabric sees the core in reset, every AHB access to a core-domain register,
-  including one already waiting, ends with an ERROR response, so the bus is
-  never held for longer than about 12 fabric cycles.
+  fabric sees the core in reset, every AHB access that needs the core
+  (section AHB-Lite registers), including one already waiting, ends with an
+  ERROR response. The other accesses end with OKAY. No access is held for
+  longer than 15 fabric cycles before its response, OKAY or ERROR, begins.
 - ``hresetn`` alone clears ``CTRL``, whose new value 0 is then copied into the
   core, so every tile stops taking passes. Core state, counters and traffic in
   flight are kept.
-- A TAP reset alone clears ``scan_mode`` and the TAP's BIST ``request``. A
-  BIST run already started continues.
+- A TAP reset alone clears ``scan_mode`` and the TAP's BIST ``request`` and
+  starts nothing, whatever state the TAP is in, because no rising edge with
+  ``tap_tms`` high sets ``request`` (section Test access port). A BIST run
+  already started continues.
 
 At power-up TCK may be idle, so the TAP's registers hold unknown values until
-the TAP is reset. Because of the qualified scan enable and the start rule for
-BIST, functional operation never depends on them.
+the TAP is reset. A ``request`` that is high when the core reset ends is
+acknowledged without a run (section BIST), and a TAP reset before or after
+the core reset starts no run, whatever state the TAP powered up in. Because
+of this and of the qualified scan enable, functional operation never depends
+on the TAP's power-up state.

@@ -143,7 +143,8 @@ Top
 ---
 
 Each SM has a round-robin arbiter over its four tiles, placed beside the
-middle of those tiles. Grants are registers. A tile is granted only when its
+middle of those tiles. Grants are registers, and the arbiter's pointer moves
+only on edges on which a grant can be given. A tile is granted only when its
 table has a free entry and the SM's two-entry L1 output queue will have room.
 The request ID is ``{tile[2:0], entry[6:0]}``. Each table has a 128-entry free
 list, kept as a bitmap with a registered next free entry. The lane map is
@@ -169,8 +170,12 @@ The BIST controller runs on the core clock. Its commands are pipelined along
 the strip to a comparator beside each table. A start is accepted only while
 the block is idle, and a start from the TAP needs a request that rises after
 the core has seen it low since its reset, so a request level left high by an
-idle TCK at power-up never starts a run. The TAP instructions are ``BYPASS``,
-``IDCODE``, ``BIST`` and ``SCAN_CFG``.
+idle TCK at power-up never starts a run. The TAP keeps an update of ``BIST``
+or ``SCAN_CFG`` from Update-DR, with its instruction and bit, until the next
+rising edge of TCK with ``tap_tms`` low and applies it there, and the rising
+edge that enters Test-Logic-Reset clears ``request`` and ``scan_mode``. A TAP
+reset therefore never raises the request. The TAP instructions are
+``BYPASS``, ``IDCODE``, ``BIST`` and ``SCAN_CFG``.
 
 Clocks and modes
 ----------------
@@ -271,7 +276,7 @@ Port budgets
    * - TAP
      - ``tap_``
      - south
-     - TCK
+     - TCK, falling edge
      - 8 ns
    * - scan
      - ``scan_``
@@ -280,9 +285,11 @@ Port budgets
      - see the constraints' notes
 
 A budget applies to inputs and outputs alike and counts from the mean clock
-arrival at the port registers. At the core clock, a lane input leaves
-943 - 380 - 28 = 535 ps for the west strip's buffer, the tile's input wire and
-the setup of the T1 or skid register.
+arrival at the port registers. The TAP's budget counts from the falling edge
+of TCK, on which the block launches ``tap_tdo`` and the driving device changes
+``tap_tms`` and ``tap_tdi``, as IEEE 1149.1 prescribes. At the core clock, a
+lane input leaves 943 - 380 - 28 = 535 ps for the west strip's buffer, the
+tile's input wire and the setup of the T1 or skid register.
 
 Floorplan
 ---------
@@ -369,16 +376,20 @@ Test
 ----
 
 There are 36 scan chains: chains ``4t`` to ``4t+3`` in tile ``t`` and chains
-32 to 35 in the top. Chains are ordered by placement and each is within 10%
-of its level's mean length. A lockup latch (``DLLx1``) is placed wherever a
-chain passes between clock domains, between the top and a tile, or between
-clock-gate branches. The TAP's own flops stay out of the chains, because they
-hold the test setup during shift. Scan mode is the ``SCAN_CFG`` bit of the TAP,
-and only the qualified scan enable (``scan_en`` AND ``scan_mode``) holds the
-block's output handshakes low and blocks table writes. The tiles' clock gates
-and every scan flop take the qualified scan enable. The scan ports reach the
-chains through AND gates with it, so in func and bist the scan wires are
-constant and carry no timing path.
+32 to 35 in the top. Chains are ordered by placement and each is within 10% of
+its level's mean length. A lockup latch (``DLLx1``) is placed wherever a chain
+passes between clock domains or between branches of the core clock tree. In a
+tile the branches are the ungated clock and the output of each clock gate.
+The top has no
+clock gate, and its branches are the four strip taps of the core clock trunk,
+each of which drives the strip's flops beside one pair of tiles. The tiles'
+chains stay inside the tiles. The TAP's own flops stay out of the chains,
+because they hold the test setup during shift. Scan mode is the ``SCAN_CFG``
+bit of the TAP, and only the qualified scan enable (``scan_en`` AND
+``scan_mode``) holds the block's output handshakes low and blocks table
+writes. The tiles' clock gates and every scan flop take the qualified scan
+enable. The scan ports reach the chains through AND gates with it, so in func
+and bist the scan wires are constant and carry no timing path.
 
 BIST runs a march test over all eight tables in parallel at the core clock,
 started and read back through AHB and through the TAP.
@@ -487,3 +498,26 @@ The change adds gates only. No register is added, and the new ``ID`` and
 ``IDCODE`` values need none. Revision C is built as an ECO on the routed top
 of revision B, so the tile, the pending-request tables, the clock trunk and
 the floorplan stay those of release 1.0.
+
+Revision D
+----------
+
+Revision D is the revision handed over for use. It changes ``ID`` to
+``0x4C534304`` and ``IDCODE`` to ``0x4C5A0001`` (Interface, sections AHB-Lite
+registers and Test access port), and it changes the top in four places:
+
+- The SM arbiter's pointer holds on edges on which the L1 output queue has
+  no room for a grant, so the tiles that hold a request are granted in turn
+  whatever the pattern of ``l1_req_ready`` (section Top and Interface,
+  section Passes).
+- The TAP applies an update of ``BIST`` or ``SCAN_CFG`` on the next rising
+  edge of TCK with ``tap_tms`` low and clears both settings on the rising
+  edge into Test-Logic-Reset (section Top). This adds six registers on TCK.
+- The TAP inputs are timed from the falling edge of TCK (section Port
+  budgets).
+- The top's chains take a lockup latch at every change of strip tap
+  (section Test).
+
+The ports, the other registers, ``STATUS``, the latency, the throughput, the
+modes, the tile and every case of BIST, including revision C's rules for a
+start that meets a copy of ``CTRL``, are those of revision C.
