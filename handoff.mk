@@ -249,7 +249,7 @@ handoff-bad:
 	  echo "a chain file that names a missing flop was not rejected (exit $$status)"; exit 1; \
 	fi
 	sed 's/^     - 0010$$/     - 0110/' doc/interface.rst > $(HANDOFF_BAD)/interface.rst
-	@output=$$($(PYTHON) scripts/handoff_bist.py --interface $(HANDOFF_BAD)/interface.rst --rtl rtl/top \
+	@output=$$($(PYTHON) scripts/handoff_bist.py --interface $(HANDOFF_BAD)/interface.rst --rtl $(REVISION_RTL)/top \
 	  --output $(HANDOFF_BAD)/bist.txt); \
 	status=$$?; echo "$$output"; \
 	if [ $$status -eq 1 ] && echo "$$output" | grep -q "^handoff bist: FAIL (TAP instruction BIST: the RTL gives code 0010 and length 12, the interface manual 0110 and 12)$$"; then \
