@@ -10,16 +10,17 @@ interface manual (Interface), and its structure, clocks and budgets in the
 specification (Specification). This manual gives what the chip needs from
 them.
 
-The figures come from the final layouts, the tile of run ``tile-route-3``
-and the top of run ``top-route-47`` (rebuilt identically as
-``top-route-49``), signed off as runs ``tile-signoff-4`` and
-``top-signoff-3``. Release 1.0 (commit e352be0, run ``release-1``) rebuilt
-both layouts byte for byte from a clean clone, signed both levels off with
-the release bars and gave the same figures again, and release 1.1 (runs
-``release-2`` and ``release-3``) did so twice more beside revision B
-(section Revision B).
-Every figure names the run that made it. The runs are listed in ``runs/runs.csv``. SS is the slow corner, TT the typical and FF
-the fast one (see Timing views).
+Revision D is the revision handed over for use (section Revision D). Its
+figures come from the final layouts, the tile of run ``tile-route-3`` and the
+top of run ``revd-route-1``, signed off as runs ``tile-signoff-8`` and
+``revd-signoff-1``. The tile is that of release 1.0, and its final DEF is
+byte for byte the one signed off in ``tile-signoff-4``, which gave the same
+figures. The top is a new layout, made by the top's flow from synthesis on
+with release 1.0's floorplan, pins, power grid and bumps. The clean-clone
+build and sign-off of the release is run ``release-5``
+(``runs/release-5.rst``), and no figure here is taken from it. Every figure
+names the run that made it. The runs are listed in ``runs/runs.csv``. SS is
+the slow corner, TT the typical and FF the fast one (see Timing views).
 
 Outline
 -------
@@ -27,7 +28,9 @@ Outline
 The block's size follows from the tile's (Top-level layout, section
 Floorplan). The tile of run ``tile-route-3`` is 115.668 by 93.15 um, and the
 tiles stand on a pitch of 99.36 um, the tile height and a channel of at
-least 5.4 um rounded up to the macro grid of 2.16 um.
+least 5.4 um rounded up to the macro grid of 2.16 um. The strips and channels
+below are those that the top's floorplan check found in the placement of run
+``revd-route-1``.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +61,8 @@ least 5.4 um rounded up to the macro grid of 2.16 um.
      - 795.690
      - 4.32 + 7 x 99.36 + 93.15 + 2.7
 
-The outline is that of the final DEF of run ``top-route-47``, 125,550 um2
-(run ``top-signoff-3``). The block was laid out, timed and analysed for
+The outline is that of the final DEF of run ``revd-route-1``, 125,550 um2
+(run ``revd-signoff-1``). The block was laid out, timed and analysed for
 drop in R0 only. Signals use M2 to M7, and the block's supply mesh covers
 its whole area on M8 and M9 (Top-level layout, section Power grid).
 
@@ -67,14 +70,16 @@ Pins
 ----
 
 Every signal pin lies on the west, east or south edge, and the north edge
-has none. The counts below were taken from the final DEF of run
-``top-route-49``, the rebuild of ``top-route-47``, by the project's own
-script, which fails on a signal pin that touches no edge or two:
+has none. The counts and positions below were taken from the final DEF of
+run ``revd-route-1`` by the project's own script, which fails on a signal pin
+that touches no edge or two:
 
 .. code-block:: text
 
    python3 scripts/pin_map.py build/cuphea_lsc/final/cuphea_lsc.def \
      --split lane_=8 --split l1_=2 --split pt_=2
+
+The counts and positions are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +168,10 @@ The lane ports of tile ``t`` hold its bits of every ``lane_*`` vector
 that tile's height. The east ports of SM 0 lie beside tiles 1 and 2 and
 those of SM 1 beside tiles 5 and 6, the L1 request ports first.
 
-The supply pins of the DEF are the M9 straps of the mesh, 19 for VDD and 20
-for VSS, 1.6 um wide and the full height of the block, with the ends of the
-M1, M2, M6 and M8 supply wires at the edges. The drop analysis feeds the
-block at its bumps alone (see Power).
+The supply pins of the final DEF of run ``revd-route-1`` are the M9 straps
+of the mesh, 19 for VDD and 20 for VSS, 1.6 um wide and the full height of
+the block, with the ends of the M1, M2, M6 and M8 supply wires at the edges.
+The drop analysis feeds the block at its bumps alone (see Power).
 
 Clocks
 ------
@@ -174,17 +179,20 @@ Clocks
 The core clock enters at ``clk``, 2.2 um from the southwest corner on M5. A
 trunk runs up the west strip to the middle of the column, and a balanced
 binary tree runs from there to the eight tile clock pins and the strip
-(Specification, section Clock tree). Every clock buffer and clock gate of
-both levels is SLVT. ``tck`` and ``hclk`` enter 88 and 108 um from the same
-corner and have trees of their own.
+(Specification, section Clock tree). Every buffer of the clock trees and
+every clock gate of both levels is SLVT. The delay buffers that the flow puts
+ahead of the fabric clock's tree (25) and ahead of strip taps 2 and 3 (3) to
+balance the arrivals are LVT (final netlist of run ``revd-route-1``).
+``tck`` and ``hclk`` enter 88 and 108 um from the same corner and have trees
+of their own.
 
 Insertion counts from the ``clk`` pin to every register of both levels, with
 5% derates, and skew is taken across every register of the eight tiles after
 common path pessimism removal. The figures are those of flat timing in run
-``flat-3``, which times the final netlists and parasitics of both levels
+``revd-flat-1``, which times the final netlists and parasitics of both levels
 together. They are the same in func, bist and shift.
 
-.. list-table:: Core clock, run ``flat-3``
+.. list-table:: Core clock, run ``revd-flat-1``
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -193,28 +201,28 @@ together. They are the same in func, bist and shift.
      - FF
      - limit
    * - latest register
-     - 514.0 ps, ``u_tile2/u_hold.record[1465]``
-     - 367.3 ps, ``u_tile2/u_hold.record[1465]``
+     - 508.5 ps, ``u_tile2/u_hold.record[1465]``
+     - 363.4 ps, ``u_tile2/u_hold.record[1465]``
      - 600 ps
    * - earliest register
-     - 409.0 ps, top's ``u_port1.out_data[61]``
-     - 280.3 ps, top's ``u_port1.head[114]``
+     - 408.5 ps, top's ``u_control.u_core_regs.pass_error_q[6]``
+     - 285.9 ps, top's ``u_ptab7.read_entry_q[1]``
      -
    * - skew across the tiles
-     - 79.7 ps
-     - 63.8 ps
+     - 75.5 ps
+     - 60.4 ps
      - 100 ps
    * - common path credit in the skew
-     - 20.4 ps
-     - 13.7 ps
+     - 20.5 ps
+     - 13.9 ps
      -
    * - mean of the top's registers
-     - 453.5 ps
-     - 316.7 ps
+     - 454.3 ps
+     - 316.5 ps
      -
    * - reference register of the port budgets
-     - 462.5 ps, in ``u_tile6``
-     - 327.0 ps, in ``u_tile1``
+     - 459.4 ps, in ``u_tile0``
+     - 325.0 ps, in ``u_tile5``
      -
 
 Flat timing was not run at TT.
@@ -222,9 +230,10 @@ Flat timing was not run at TT.
 The plan divides the insertion between the trunk, 300 ps from the ``clk``
 pin to a tile clock pin, and the tile, 210 ps from its pin to its latest
 register, both at SS without derates (Specification, section Clock tree).
-Both shares are met. The trunk reaches the tile pins at 273 to 283 ps (run
-``top-route-47``), and a tile's latest register lies 191 ps behind its pin
-(run ``tile-route-3``). The SLVT clock cells count in the block's SLVT share.
+Both shares are met. The trunk reaches the tile pins at 271.6 to 282.1 ps
+(run ``revd-route-1``), and a tile's latest register lies 191 ps behind its
+pin (run ``tile-route-3``). The SLVT clock cells count in the block's SLVT
+share.
 
 Balance with the SM
 ~~~~~~~~~~~~~~~~~~~
@@ -237,7 +246,7 @@ arrival, at every corner that the chip signs off. Whatever the two arrivals
 differ by is taken from one side's budget. The same holds for the AHB-Lite
 master against ``hclk`` and for the TAP's driver against ``tck``.
 
-.. list-table:: Mean clock arrival at the port registers, run ``top-signoff-5``
+.. list-table:: Mean clock arrival at the port registers, run ``revd-signoff-1``
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -248,22 +257,23 @@ master against ``hclk`` and for the TAP's driver against ``tck``.
      - FF
    * - ``clk``
      - ``lane_*``, ``l1_*``, ``pt_*``
-     - 453.6 ps
-     - 363.3 ps
-     - 316.7 ps
+     - 454.3 ps
+     - 363.5 ps
+     - 316.6 ps
    * - ``hclk``
      - ``ahb_*``
-     - 513.3 ps
-     - 371.0 ps
-     - 287.7 ps
+     - 515.2 ps
+     - 372.5 ps
+     - 289.1 ps
    * - ``tck``
      - ``tap_*``
-     - 120.5 ps
-     - 90.5 ps
-     - 75.1 ps
+     - 67.2 ps
+     - 50.1 ps
+     - 41.6 ps
 
-Inside the block, the 928 port registers of the core clock lie within
-15.8 ps of their mean at SS (run ``top-signoff-5``). The block is timed
+Inside the block, the 932 port registers of the core clock lie within
+15.3 ps of their mean at SS, the 63 of the fabric clock within 1.7 ps and the
+13 of TCK within 5.4 ps (run ``revd-signoff-1``). The block is timed
 with every input, clocks included, driven by ``BUFx4_ASAP7_75t_R`` and every
 output driving 4 fF.
 
@@ -324,13 +334,18 @@ section Resets).
 
 The resets need no order, and each domain can be reset alone. At power-up
 ``rst_n`` and ``hresetn`` are applied with their clocks running, and TCK may
-stay idle, because functional operation never depends on the TAP. The tiles
-take no pass until software writes ``CTRL.tile_enable`` (Interface, section
-Configuration).
+stay idle, because functional operation never depends on the TAP. A TAP
+reset before or after the core reset starts no BIST run, whatever state the
+TAP powered up in (Interface, section Resets). The four-state check of the
+synthesized netlists (run ``fourstate-2``) loads each of the TAP
+controller's 16 states and resets the TAP either while ``rst_n`` is low or
+100 core cycles after it rises, the latter under ``BIST``, and no control
+output is unknown in any of its 32 runs. The tiles take no pass until
+software writes ``CTRL.tile_enable`` (Interface, section Configuration).
 
 After a scan shift both ``rst_n`` and ``hresetn`` must be applied before
 functional use. Chain 32 holds the fabric domain's flops (Scan, section Top
-chains), 76 in the chain file of run ``top-route-47`` with the AHB-Lite
+chains), 77 in the chain file of run ``revd-route-1`` with the AHB-Lite
 slave's state and ``CTRL`` among them, so a shift leaves them with shifted
 data just as it does the core's.
 
@@ -382,31 +397,29 @@ distribution above them are outside these figures.
      - VDD
      - 0.22%, 1.54 mV
      - 0.6%
-     - ``tile-signoff-6``
+     - ``tile-signoff-8``
    * - tile
      - VSS
      - 0.19%, 1.32 mV
      - 0.6%
-     - ``tile-signoff-6``
+     - ``tile-signoff-8``
    * - top
      - VDD
-     - 1.62%, 11.3 mV at a clock buffer beside table 5
+     - 1.50%, 10.5 mV at a clock buffer beside table 2
      - 1.8%
-     - ``top-signoff-5``
+     - ``revd-signoff-1``
    * - top
      - VSS
-     - 1.57%, 11.0 mV at table 6
+     - 1.56%, 10.9 mV at table 6
      - 1.8%
-     - ``top-signoff-5``
+     - ``revd-signoff-1``
 
-Run ``tile-signoff-6`` judged the same tile layout as ``tile-signoff-4``, and
-run ``top-signoff-5`` the same top layout as ``top-signoff-3``. The worst
-drops of the two levels add up to 1.84% of the 2.4%.
+The worst drops of the two levels add up to 1.78% of the 2.4%.
 
 Workload power
 ~~~~~~~~~~~~~~
 
-The block draws 108.0 mW on the workload (run ``top-signoff-3``). Sign-off
+The block draws 108.2 mW on the workload (run ``revd-signoff-1``). Sign-off
 simulates the testbench's ``workload`` run on the final netlist and takes the
 activity of every pin from it. In that run all eight tiles are offered passes
 continuously, and both L1 ports carry a request in every cycle of the
@@ -415,7 +428,7 @@ extracted parasitics, ``clk`` at 943 ps, ``hclk`` at 2 ns and ``tck`` at
 20 ns, and is averaged over the whole run of 3,612 ns, reset and drain
 included. The simulation has no cell delays, so glitch power is left out.
 
-.. list-table:: Workload power, run ``top-signoff-5``
+.. list-table:: Workload power, run ``revd-signoff-1``
    :header-rows: 1
    :widths: 40 15 45
 
@@ -423,11 +436,11 @@ included. The simulation has no cell delays, so glitch power is left out.
      - power
      - source
    * - top's own cells and clock tree
-     - 11.6 mW
+     - 11.8 mW
      - final netlist and parasitics
    * - eight tiles
      - 37.6 mW
-     - 4.70 mW each, the tile's own run (``tile-signoff-6``)
+     - 4.70 mW each, the tile's own run (``tile-signoff-8``)
    * - eight tables, Liberty
      - 46.8 mW
      - 5.85 mW each, from the kit's typical view
@@ -435,7 +448,7 @@ included. The simulation has no cell delays, so glitch power is left out.
      - 12.0 mW
      - 1.5 mW each, which the sign-off configuration adds to every table
    * - total
-     - 108.0 mW
+     - 108.2 mW
      -
 
 Timing views
@@ -458,17 +471,20 @@ Timing views
      - 0.77 V, 0 C
      - hold, insertion and skew
 
-Sign-off timed every mode at all three corners. One set of extraction rules
-serves every corner, so the parasitics of the three corners are one and the
-same extraction.
+Sign-off timed every mode at all three corners (run ``revd-signoff-1``). The
+worst setup slack is +58.4 ps at SS, in func and bist, and the worst hold
+slack +9.4 ps at FF, in every mode. Flat timing finds +41.6 ps and +9.1 ps,
+both on paths inside the tiles (run ``revd-flat-1``). One set of extraction
+rules serves every corner, so the parasitics of the three corners are one and
+the same extraction.
 
 ``make handoff`` writes the views of each level into ``build/handoff/``,
 ``cuphea_lsc/`` for the block and ``lsc_tile/`` for the tile, from the final
 databases, and reads each one back with the tool that uses it. Run
-``handoff-3`` wrote them from the final layouts, and every view of both
-levels read back clean. The block's views are listed below. The tile's have
-the same forms, with its supply pins on M6, obstructions on M1 to M6 and the
-func and shift modes only.
+``revd-handoff-1`` wrote them from the final layouts of ``tile-route-3`` and
+``revd-route-1``, and every view of both levels read back clean. The block's
+views are listed below. The tile's have the same forms, with its supply pins
+on M6, obstructions on M1 to M6 and the func and shift modes only.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +520,9 @@ func and shift modes only.
    * - test
      - ``cuphea_lsc_scan.csv``, ``cuphea_lsc_scan_order.csv``,
        ``cuphea_lsc_bist.txt``
-     - the chains with their ports, lengths, clocks and lockup latches, their
-       order flop by flop, and the BIST access through AHB-Lite and the TAP
+     - the chains with their ports, lengths, clocks, clock branches and
+       lockup latches, their order flop by flop with each row's clock branch,
+       and the BIST access through AHB-Lite and the TAP
 
 The timing model holds the func mode only. For shift and bist the chip
 times the block from its netlist, parasitics and constraints, as flat timing
@@ -519,11 +536,9 @@ and pulse-width checks carry the constraints' derates. An integrator must
 therefore apply the design-wide 5% derate to the models' delays in the
 chip's own session, as the block's flow does with the tile's model. With it,
 every port group's input requirements and output delays, latest at SS and
-earliest at FF, lie within 2.8 ps of the routed block's (run ``handoff-3``).
-Without it the outputs came out 37 to 41 ps early at SS and 20 to 24 ps late
-at FF (run ``handoff-2``, on the layouts of ``tile-route-4`` and
-``top-route-48``). The model's output slacks are up to 68 ps lower than the
-routed block's, because the routed block credits the clock path that a
+earliest at FF, lie within 2.9 ps of the routed block's (run
+``revd-handoff-1``). The model's output slacks are up to 68.1 ps lower than
+the routed block's, because the routed block credits the clock path that a
 launching register shares with the budgets' reference register, and the
 model has no such register.
 
@@ -541,7 +556,7 @@ estimates:
   register near the east edge.
 - The workload power, of which the tables are 58.8 mW.
 - The static drop at the top, whose worst points lie at table 6 and beside
-  table 5.
+  table 2.
 - The layout of the tables. The GDS holds them as empty cells, so DRC and
   LVS saw nothing inside them. The chip must take the memory's own layout
   and views in their place.
@@ -574,7 +589,7 @@ ports, and software starts the march test through AHB-Lite.
        request that rises
      - Interface, sections BIST and Test access port
 
-.. list-table:: Chains of the final layouts, runs ``tile-route-3`` and ``top-route-47``
+.. list-table:: Chains of the final layouts, runs ``tile-route-3`` and ``revd-route-1``
    :header-rows: 1
    :widths: 24 36 20 20
 
@@ -588,135 +603,83 @@ ports, and software starts the march test through AHB-Lite.
      - 8.0 to 71.9 um, south
    * - 32 to 35
      - top
-     - 786, 780, 780, 780
+     - 789, 782, 782, 782
      - 72.9 to 80.0 um, south
 
-The longest chain sets a load at 2,735 shift cycles, 13.7 us at 5 ns. The
-chain files for pattern generation are kept in ``runs/scan/``, and the hand-off
-writes them out for each level. The scan ports are timed at 1 ns each way in
-shift, a budget of the project's own (Top-level constraints, section Port
-budgets). A BIST run takes 1,310 core cycles. It starts only while
-the block is idle (Interface, section BIST), which needs every
+The longest chain sets a load at 2,735 shift cycles, 13.7 us at 5 ns. Each
+top chain has two lockup latches, one where it changes clock branch and one at
+its end. The chain files for pattern generation are kept in ``runs/scan/``,
+and the hand-off writes them out for each level. The scan ports are timed at
+1 ns each way in shift, a budget of the project's own (Top-level constraints,
+section Port budgets). A BIST run takes 1,310 core cycles. It starts only
+while the block is idle (Interface, section BIST), which needs every
 ``CTRL.tile_enable`` bit at 0 for eight cycles and every request ID read back.
 
-Revision B
+Revision D
 ----------
 
-Revision B (release 1.1) adds ``STATUS`` bit 7 ``table_full`` and gives
-``ID`` the value ``0x4C534302`` and ``IDCODE`` the value ``0x2C5A0001``
-(Interface, sections Requests, AHB-Lite registers and Test access port).
-Software that reads ``ID`` or ``IDCODE`` tells the revisions apart. Bit 7
-reads 0 in revision A, so software written for revision B reads no false
-event there.
+Revision D replaces release 1.0 and revisions B and C, which are no longer
+handed over for use. A chip that took one of them finds the outline, the
+pins, the supply pins and the bump sites unchanged, but the following
+differ:
 
-Nothing that the chip sees at the ports changes. Revision B is an ECO on
-the routed block of release 1.0 (Revision B ECO plan): its ports, pin
-shapes, outline, macro places, power grid, clock trunk and every released
-cell's place are those of release 1.0, which sign-off's frozen check
-confirms against release 1.0's final DEF. The tile and its views are those
-of release 1.0. The block's abstract is therefore interchangeable between
-the revisions, and its clock arrivals, port budgets and drop figures move
-by no more than the figures below give.
-
-.. list-table:: Release 1.0 and revision B, both from run ``release-2`` and again from ``release-3``
+.. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 76
 
-   * - figure
-     - release 1.0
-     - revision B
-   * - setup at SS, the block (sign-off), across the levels (flat)
-     - +49.8 ps, +38.4 ps
-     - +50.7 ps, +39.2 ps
-   * - hold at FF, the block, across the levels
-     - +9.5 ps, +9.1 ps
-     - +9.5 ps, +9.1 ps
-   * - insertion to any flop at SS and FF, skew across the tiles
-     - 514.0, 367.3 ps; 79.7, 63.8 ps
-     - the same
-   * - the port budgets' reference register at SS
-     - ``u_tile4``, +8.9 ps from the mean of the top's registers
-     - the same
-   * - static drop, power at TT on the workload
-     - 1.62%, 108.04 mW
-     - 1.62%, 108.06 mW
-   * - placed cells, top chains 32 to 35
-     - 46,567; 786, 780, 780, 780
-     - 46,686; 792, 781, 782, 780
+   * - item
+     - revision D
+   * - ``ID``, ``IDCODE``
+     - ``0x4C534304`` and ``0x4C5A0001`` (Interface, sections AHB-Lite
+       registers and Test access port). Software that reads either tells
+       the revisions apart.
+   * - SM arbiter
+     - the tiles of an SM that hold a request are granted in turn whatever
+       the pattern of ``l1_req_ready``, so a tile waits for at most three
+       requests of the others (Interface, section Passes)
+   * - TAP updates
+     - an update of ``BIST`` or ``SCAN_CFG`` takes effect on the next rising
+       edge of TCK with ``tap_tms`` low after Update-DR, and a TAP reset from
+       any state sets neither (Interface, sections Test access port and
+       Resets). A tester sequence must therefore pass such an edge after each
+       update, for example by going on to Run-Test/Idle.
+   * - TAP input timing
+     - ``tap_tms`` and ``tap_tdi`` are timed from the falling edge of TCK
+       with the 8 ns budget, so the driving device must change them on the
+       falling edge, as IEEE 1149.1 prescribes (Specification, section Port
+       budgets). The hand-off constraints carry the falling edge in every
+       mode.
+   * - scan chains
+     - the top's chains 32 to 35 have new lengths, order and lockup latches,
+       and the chain files and the hand-off's scan description have a clock
+       branch column (section Test)
+   * - ``STATUS`` and BIST
+     - ``STATUS`` bit 7 of revision B and the BIST start rules of revision C
+       hold (Interface, sections Requests and BIST)
 
-The views of revision B are written by ``make handoff REVISION=revb`` into
-``build/handoff-revb/cuphea_lsc/``, beside release 1.0's in
-``build/handoff/``, with the same forms and names. Take the block's GDS,
-netlists, timing models, parasitics, constraints and test descriptions of
-the revision that the chip builds, and the tile's views of release 1.0 for
-either. The chain description of revision B holds the nine new registers
-(chains 32 to 34 grow by one to six registers), so test patterns must be
-generated from revision B's own chain files.
-
-Revision C
-----------
-
-Revision C (release 1.2) closes the BIST start race of both earlier
-revisions and gives ``ID`` the value ``0x4C534303`` and ``IDCODE`` the value
-``0x3C5A0001`` (Interface, section BIST). A start is now accepted only with
-every tile disabled in the same cycle, and a copy of ``CTRL`` that enables
-tiles after a start is held until the run ends, so no pass is taken and no
-request waits during a run. Software that starts BIST from the TAP must
-still not write ``CTRL`` at the same time, because which of the two reaches
-the core first is free. An AHB-Lite start is always decided on every
-``CTRL`` write before it.
-
-Revision C is an ECO on the routed block of revision B (Revision C ECO
-plan). It adds 26 cells and removes four of revision B's own, and no cell
-of release 1.0 moves. Ports, pin shapes, outline, macro places, power grid,
-clock tree, the scan chains and their order are those of revision B, which
-sign-off's frozen check confirms against revision B's final DEF. The block's
-abstract is interchangeable between the three revisions.
-
-.. list-table:: Revision B (``release-3``) and revision C (``revc-signoff-1``, ``revc-flat-1``)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - revision B
-     - revision C
-   * - setup at SS, the block (sign-off), across the levels (flat)
-     - +50.7 ps, +39.2 ps
-     - +50.7 ps, +38.1 ps
-   * - hold at FF, the block, across the levels
-     - +9.5 ps, +9.1 ps
-     - +9.5 ps, +9.1 ps
-   * - insertion to any flop at SS and FF, skew across the tiles
-     - 514.0, 367.3 ps; 79.7, 63.8 ps
-     - the same
-   * - static drop, power at TT on the workload
-     - 1.62%, 108.06 mW
-     - 1.62%, 108.06 mW
-   * - placed cells, top chains 32 to 35
-     - 46,686; 792, 781, 782, 780
-     - 46,708; the same chains
-
-The views of revision C are written by ``make handoff REVISION=revc`` into
-``build/handoff-revc/cuphea_lsc/``. Take the block's GDS, netlists, timing
-models, parasitics and constraints of revision C itself. The chain file of
-revision C equals revision B's, so scan patterns generated for revision B
-apply to revision C unchanged.
+The top is a new layout, so every view of the block must be taken again from
+revision D's hand-off (``make handoff`` into ``build/handoff/``): the GDS,
+the abstract, both netlists, the timing models, the parasitics, the
+constraints and the test descriptions. The clock arrivals, the budgets'
+reference registers and the drop figures of this manual are revision D's and
+replace those given for the earlier revisions. The tile's views are written from the same tile database
+as before. Scan patterns generated for an earlier revision do not apply to
+revision D and must be generated again from its own chain files.
 
 Not run and open
 ----------------
 
-- Flat timing ran at SS and FF only. At TT the block was timed by sign-off
-  alone, with the tiles as their Liberty views.
-- The port budgets count from one reference register, which in the SLVT
-  layouts lies inside a tile (``u_tile6`` at SS, ``u_tile1`` at FF, run
-  ``flat-3``). A port path gets common path credit only for the clock
-  path that its register shares with that one, so the derates take part of
-  the lane inputs' setup and hold (Top-level constraints, section Tile clock
-  pins before the tree).
+- Flat timing ran at SS and FF only (run ``revd-flat-1``). At TT the block
+  was timed by sign-off alone, with the tiles as their Liberty views.
+- The port budgets count from one reference register, which lies inside a
+  tile (``u_tile0`` at SS, ``u_tile5`` at FF, run ``revd-flat-1``). A port
+  path gets common path credit only for the clock path that its register
+  shares with that one, so the derates take part of the lane inputs' setup
+  and hold (Top-level constraints, section Tile clock pins before the tree).
 - Sign-off's DRC ran the flow's deck on the windows of 10 um that it
-  chooses, 36 of the tile's 120 and 256 of the top's 1,280 (run
-  ``release-1``). The other windows were not checked. LVS covered the whole
-  GDS of both levels.
+  chooses, 36 of the tile's 120 (run ``tile-signoff-8``) and 256 of the top's
+  1,280 (run ``revd-signoff-1``). The other windows were not checked. LVS
+  covered the whole GDS of both levels.
 - The drop analysis is static, from ideal supplies at the bumps. Dynamic drop
   and current density were not analysed.
 - Power was computed at TT only, without glitch power, and averaged over a
@@ -725,20 +688,18 @@ Not run and open
 - The block's 36-chain shift at 5 ns passes on the final netlists with the
   routed delays at SS and at FF, with no failed timing check, when the tester
   drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
-  and samples ``scan_out`` 1 ns before it. The BIST and table runs with
-  delays pass at both corners (run ``release-1``). Their only failed timing
-  checks outside the synchronizers are at the snapshot register that follows
-  the AHB-Lite side's lockup latch in chain 32, each set off by a change of
-  its scan input alone with the scan enable at 0, which the runs show from a
-  log of that flop's pins (``runs/timed-netlists-2.rst``). Capture cycles and
-  test patterns were not simulated (Scan, section Limits).
+  and samples ``scan_out`` 1 ns before it (run ``revd-timed-1``). The bench's
+  BIST, table and ``bist_ctrl`` runs with routed delays are made only by the
+  release run ``release-5``, and no result of them is given here. Capture
+  cycles and test patterns were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was
   not analysed.
 - The TAP has no reset pin, and in four-state gate simulation its state stays
   unknown however long ``tap_tms`` is held high. The project's netlist
-  simulations therefore start every flop from a random value. A chip
-  simulation of the block's netlist needs the same, or a known state loaded
-  into the TAP's flops.
+  simulations therefore start every flop from a random value, and the
+  four-state netlist check loads the TAP's state flops (run ``fourstate-2``).
+  A chip simulation of the block's netlist needs the same, or a known state
+  loaded into the TAP's flops.
 - No chip-level session read the views together. They were read back by the
   router and KLayout only, the netlist with supplies was linked but not
   compared by LVS, the block has no shift-mode timing model, and the TT

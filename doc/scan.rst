@@ -153,23 +153,33 @@ against the specification's 10%.
 Top chains
 ----------
 
-The top's 3,126 scan flops form chains 32 to 35. The same swap after the
+The top's 3,135 scan flops form chains 32 to 35. The same swap after the
 floorplan makes them ``SDFH`` cells, with ``SE`` on the qualified scan enable
-that the tiles' ``scan_en`` pins take, and the 70 flops of the TAP are left
-as they are. The chains are stitched after the first global placement by
+that the tiles' ``scan_en`` pins take, and the flops of the TAP are left as
+they are. The chains are stitched after the first global placement by
 ``flow/cuphea_lsc/scan_stitch.tcl``.
 
+The top has no clock gate. Its flops hang on the fabric clock ``hclk`` and on
+four branches of the core clock: the strip taps ``clock_strip0`` to
+``clock_strip3`` of the trunk, each beside one pair of tiles, which share
+only the trunk up to ``clock_root``. The stitch gives every sink of the core
+clock in the strip its tap by height, writes the choice into
+``clock_taps.tsv`` in the flow results folder, and the trunk script
+(``flow/cuphea_lsc/clock_trunk.tcl``) connects each sink to the tap that the
+file names. A chain so knows every change of branch before the tree exists,
+and a cell that a later stage moves across a tap's edge keeps its branch.
+
 The column is 796 um tall and 158 um wide, so the chains take equal slabs of
-the flops from south to north. Inside its slab a chain visits the fabric
-branch (``hclk``) and the core branch (``clk``) in turn, by their mean
-height, and runs north through the western half of each and back south
-through the eastern half, in bands of eight rows. The chain so ends near the
-height at which it began. A lockup latch is placed at each change of branch
-and at the end of each chain. Only chain 32 holds fabric flops.
+the flops from south to north. Inside its slab a chain visits each branch in
+turn, by the branch's mean height, and runs north through the western half
+of each and back south through the eastern half, in bands of eight rows. The
+chain so ends near the height at which it began. A lockup latch is placed at
+each change of branch and at the end of each chain, clocked by the flop before
+it and on that flop's branch. Only chain 32 holds fabric flops.
 
 The first stage of every synchronizer is linked straight ahead of its second
-stage, so that it feeds nothing but that stage in shift too, and no chain
-ends on it.
+stage, on that stage's branch, so that it feeds nothing but that stage in
+shift too, and no chain ends on it.
 
 Each chain's ``scan_in`` port passes a buffer at its pin and an AND gate
 with the qualified scan enable, and its last lockup latch reaches
@@ -178,17 +188,20 @@ the chains' ends are therefore constant.
 
 The order is written to ``scan_chains.tsv`` in the top's flow results folder
 (``build/cuphea_lsc/results/asap7/cuphea_lsc/base``), with the columns of the
-tile's file. Its chain numbers 0 to 3 are block chains 32 to 35.
+tile's file and a sixth, ``branch``: the strip tap for a flop of the core
+clock, else its clock net. A lockup row names the branch of the flop before
+it. Its chain numbers 0 to 3 are block chains 32 to 35.
 
 The chain files of the signed-off layouts are kept for hand-off in
 ``runs/scan/``: ``lsc_tile_scan_chains.tsv``, written by the tile's stitch in
 run ``tile-route-2``, and ``cuphea_lsc_scan_chains.tsv``, written by the top's
-stitch in the placement of run ``top-route-42``. They are generated files; the
-stitch scripts named above are their generators.
+stitch in the placement of run ``revd-route-1``. They are generated files; the
+stitch scripts named above are their generators. The chain files of the
+earlier revisions stay there as records.
 
 The table is the block shift test's (``chains.rst`` in ``build/netsim-scan``),
-for the top's final netlist of run ``top-route-42``. The spread of the
-lengths is 0.6% of their mean of 781.5, against the specification's 10%.
+for the top's final netlist of run ``revd-route-1``. The longest chain lies
+0.67% from the chains' mean of 783.8, against the specification's 10%.
 
 .. list-table::
    :header-rows: 1
@@ -203,48 +216,31 @@ lengths is 0.6% of their mean of 781.5, against the specification's 10%.
    * - 32
      - ``scan_in[32]``
      - ``scan_out[32]``
-     - 786
+     - 789
      - 2
      - 2
-     - true
+     - inverted
    * - 33
      - ``scan_in[33]``
      - ``scan_out[33]``
-     - 780
-     - 1
-     - 1
+     - 782
+     - 2
+     - 2
      - true
    * - 34
      - ``scan_in[34]``
      - ``scan_out[34]``
-     - 780
-     - 1
-     - 1
+     - 782
+     - 2
+     - 2
      - true
    * - 35
      - ``scan_in[35]``
      - ``scan_out[35]``
-     - 780
-     - 1
-     - 1
+     - 782
+     - 2
+     - 2
      - true
-
-Revision B adds nine scan registers to the top, each joined to a chain by the
-ECO script (``flow/cuphea_lsc_revb/eco.tcl``) right after the nearest chain
-register of its own clock branch, on that register's clock leaf and scan
-enable, so that no lockup latch is added (Revision B ECO plan, section Scan).
-Its chains 32 to 35 hold 792, 781, 782 and 780 flops, a spread of 1.5% of
-their mean of 783.8, and their ends and lockup latches are those of release
-1.0. The
-chain file of revision B, ``runs/scan/cuphea_lsc_revb_scan_chains.tsv``, is
-written by the ECO script, its generator, into revision B's flow results
-folder and kept as the others are. Positions count flops, and a lockup latch
-takes the position of the flop after it, as in the stitch's file.
-
-Revision C adds no register, so its chains are revision B's. Its ECO
-(``make revc-eco``) copies revision B's chain file into its own flow
-results folder, and ``runs/scan/cuphea_lsc_revc_scan_chains.tsv`` is that
-copy, equal to revision B's file line for line.
 
 Shift protocol
 --------------
@@ -329,8 +325,9 @@ fails the test, but leaves its flop's value alone.
 ``make block-scan-shift-timed`` shifts all 36 chains of the block with a delay
 file of the whole block at SS and at FF (``make block-delays``). The tester
 samples ``scan_out`` 1 ns ahead of the next rising edge's mean arrival at the
-registers and drives ``scan_in`` 1 ns after it, the scan ports' budgets. Both
-corners pass with no failed timing check (run ``timed-1``).
+registers and drives ``scan_in`` 1 ns after it, the scan ports' budgets. On
+revision D's final netlists both corners pass with no failed timing check
+(run ``revd-timed-1``).
 
 ``make tile-scan-shift-bad`` proves that the test fails. ``scripts/scan_fault.py``
 writes a copy of the netlist into ``build/scan-tile-bad`` in which two flops of
@@ -417,9 +414,9 @@ The inputs are make variables:
    * - variable
      - default
    * - ``BLOCK_TOP_NETLIST``
-     - ``build/extract/cuphea_lsc/layout/final.v`` (``cuphea_lsc_revb`` with
-       ``REVISION=revb``), written by sign-off's parasitics check run alone
-       (``make top-extract``), the same netlist as the whole run's
+     - ``build/extract/cuphea_lsc/layout/final.v``, written by sign-off's
+       parasitics check run alone (``make top-extract``), the same netlist as
+       the whole run's
    * - ``BLOCK_TILE_NETLIST``
      - ``build/extract/lsc_tile/layout/final.v`` (``make tile-extract``)
    * - ``BLOCK_TILE_CHAINS``
@@ -467,7 +464,9 @@ their nets (chains 8 and 9) and tile 5's scan output 3 drives an open net
 test's three faults in chains 32, 33 and 34. The target passes only if exactly
 these chains fail and, while the top has no chain file, 32 to 35 are missing.
 
-Results of the block test, 4 threads:
+Results of the block test, 4 threads. The runs on ``build/signoff/top-route``
+and both runs of ``block-scan-shift-bad`` were made on release 1.0's top
+before its sign-off. ``block-scan-shift-bad`` was not run on revision D.
 
 .. list-table::
    :header-rows: 1
@@ -483,16 +482,17 @@ Results of the block test, 4 threads:
      - FAIL: the 32 tile chains pass with their file lengths and polarities,
        chains 32 to 35 are missing
    * - ``block-scan-shift``
-     - the top's flow netlist with its own chains, before its sign-off
+     - revision D's final netlist (run ``revd-route-1``) with its own chains
      - 13 s
-     - PASS, 36 chains. The top chains have 786, 780, 780 and 780 flops,
-       0.58% from their mean, and 70 flops stay outside.
+     - PASS, 36 chains (run ``revd-timed-1``). The top chains have 789, 782,
+       782 and 782 flops, 0.67% from their mean at most, and 76 flops stay
+       outside.
    * - ``block-scan-shift-bad``
      - ``build/signoff/top-route``
      - 16 s
      - chains 8, 9 and 23 fail, 32 to 35 are missing
    * - ``block-scan-shift-bad``
-     - the top's flow netlist with its own chains
+     - release 1.0's flow netlist with its own chains
      - 14 s
      - chains 8, 9, 23, 32, 33 and 34 fail, chain 35 passes
 

@@ -11,7 +11,7 @@ only while ``rst_n`` was low. The RTL and bench changes are in
 of its 3,135 flops, so revision D is a new run of the top's flow, not an ECO,
 and release 1.0, revisions B and C are no longer handed over. The tile is
 release 1.0's: its final DEF rebuilt byte for byte (``8ce71979``) and its
-sign-off, ``tile-signoff-7``, gave the figures of ``tile-signoff-4``.
+sign-off, ``tile-signoff-8``, gave the figures of ``tile-signoff-4``.
 
 Cause and fix of the lockup latches
 -----------------------------------

@@ -79,7 +79,7 @@ revc-mutants-1,cuphea_lsc-revc,2a73248,mutants: sign-off draw 29 of 30 and 17 of
 release-4,all,7cc546a,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.0 and revisions B and C: 88 steps and 0 failed in 4 h 36 min (over the four-hour bound; the four sign-off runs went one after another behind the timed runs); SIGNOFF PASS at every level and revision with the release bars; layouts equal byte for byte to release-3 and revc-signoff-1,+42.9 tile / +49.8 top / +50.7 revision B / +50.7 revision C / +38.1 flat C,0,+5.8 tile / +9.5 top / +9.5 revisions B and C / +9.1 flat,0,0,10774 / 125550,release-4.rst
 revd-bench-1,cuphea_lsc,8ef19de,revision D's bench patch: fairness and tap_power_up fail on revision C and pass on revision D; function checks pass with 12 runs, coverage 100% and mutants 29 of 30 and 17 of 20,,,,,,,revd-bench-1.rst
 revd-route-1,cuphea_lsc,aae45a5,final: revision D's top from synthesis with a lockup latch at every change of strip tap (8 in the top's chains),+60.0 (flow),0,+9.7 (fast),2,0,125550 / 45168 placed,revd-route-1.rst
-tile-signoff-7,lsc_tile,aae45a5,sign-off of the tile rebuilt byte for byte: SIGNOFF PASS,+42.9,0,+5.8,0,0,10774,revd-route-1.rst
+tile-signoff-8,lsc_tile,aae45a5,sign-off of the tile rebuilt byte for byte: SIGNOFF PASS,+42.9,0,+5.8,0,0,10774,revd-route-1.rst
 revd-signoff-1,cuphea_lsc,aae45a5,sign-off of revision D with --record: SIGNOFF PASS (30 passed),+58.4,0,+9.4,0,0,125550,revd-route-1.rst
 revd-flat-1,all,aae45a5,flat timing of revision D in every mode at SS and FF: pass; insertion 508.5 and 363.4 ps; skew 75.5 and 60.4 ps,+41.6,0,+9.1,,,,revd-route-1.rst
 revd-timed-1,all,aae45a5,36-chain shift of revision D with routed delays at SS and FF: pass with 0 failed timing checks,,,,,,,revd-route-1.rst
