@@ -124,10 +124,16 @@ each row, and the state column says whether it has run on the current design.
        reset
      - high
      - a start needs a request that rises after the core has seen it low
-       since its reset; a request already high is acknowledged without a run
-     - bench run ``bist`` (request left high, TCK stopped, core reset, no
-       run)
-     - passes
+       since its reset; a request already high is acknowledged without a
+       run. That left a request raised by the TAP's own reset from a
+       data-register state, which revision D closes: the TAP applies an
+       update of ``BIST`` only on a rising edge of TCK with ``tap_tms`` low,
+       which a reset never has
+     - bench runs ``bist`` (request left high, TCK stopped, core reset, no
+       run) and ``tap_power_up`` (TAP reset after the core reset from each
+       data-register state); the four-state netlist check with the TAP reset
+       after ``rst_n`` (``fourstate-2``)
+     - passes on revision D
    * - S2
      - an AHB read of a core register while the core is held in reset waited
        for an acknowledge that never came, holding the bus
