@@ -215,17 +215,19 @@ block-bist-timed-bad: $(call block_sdf,FF)
 # model checks that input whatever the scan enable holds. The bench watches
 # such flops, and a check that a change of the scan input alone set off, with
 # the scan enable at 0, does not fail the run. With the data and scan input
-# pins named the other way round, the same run at SS must fail on that check.
+# pins named the other way round, the run bist_ctrl_end at FF, which sets
+# that check off, must fail on it.
 BLOCK_WATCH_BAD = $(BLOCK_TIMED_BUILD)-watch-bad
+BLOCK_WATCHED_SNAPSHOT = snapshot\[14\]
 
 block-bist-timed-watch-bad: NETSIM_THREADS = $(BLOCK_TIMED_THREADS)
-block-bist-timed-watch-bad: $(call block_sdf,SS)
+block-bist-timed-watch-bad: $(call block_sdf,FF)
 	rm -rf $(BLOCK_WATCH_BAD) && mkdir -p $(BLOCK_WATCH_BAD)
 	@output=$$($(BLOCK_BENCH_TIMED) --netlist $(BLOCK_TOP_NETLIST) --work $(BLOCK_WATCH_BAD) --watch-pins SI,D,SE \
-	  --sdf $(call block_sdf,SS) --delays max $(call block_leads,SS) --test table --seed $(BLOCK_TIMED_SEED)); \
+	  --sdf $(call block_sdf,FF) --delays min $(call block_leads,FF) --test bist_ctrl_end --seed $(BLOCK_TIMED_SEED)); \
 	status=$$?; echo "$$output"; \
-	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^run table seed $(BLOCK_TIMED_SEED): FAIL (delays: [1-9][0-9]* failed timing checks, BENCH PASS' \
-	  && echo "$$output" | grep -q '^    timing checks outside the crossings: .*snapshot\[26\]' \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^run bist_ctrl_end seed $(BLOCK_TIMED_SEED): FAIL (delays: [1-9][0-9]* failed timing checks, BENCH PASS' \
+	  && echo "$$output" | grep -q '^    timing checks outside the crossings: .*$(BLOCK_WATCHED_SNAPSHOT)' \
 	  && ! echo "$$output" | grep -q 'on the unselected scan input'; then \
 	  echo "with the pins named the other way round, the snapshot register's checks fail the run, as they must"; \
 	else \

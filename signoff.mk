@@ -56,12 +56,12 @@ block-scan-shift-timed-FF               1   5   19  block-delays
 block-scan-shift-timed-bad              1   5   17  block-delays
 block-bist-timed-SS-table_full          1   4   11  block-delays top-sources
 block-bist-timed-FF-table_full          1   4   11  block-delays top-sources
+block-bist-timed-watch-bad              1   4   10  block-delays
 block-bist-timed-SS-bist_fault          1   4    7  block-delays top-sources
 block-bist-timed-FF-bist_fault          1   4    7  block-delays top-sources
 block-bist-timed-SS-table               1   4    3  block-delays top-sources
 block-bist-timed-FF-table               1   4    3  block-delays top-sources
 block-bist-timed-bad                    1   4    3  block-delays
-block-bist-timed-watch-bad              1   4    3  block-delays
 block-delays-bad                        1   1    1  tile-extract top-extract
 
 # checks on the final netlists and layouts
