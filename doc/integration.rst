@@ -18,7 +18,8 @@ byte for byte the one signed off in ``tile-signoff-4``, which gave the same
 figures. The top is a new layout, made by the top's flow from synthesis on
 with release 1.0's floorplan, pins, power grid and bumps. The clean-clone
 build and sign-off of the release is run ``release-5``
-(``runs/release-5.rst``), and no figure here is taken from it. Every figure
+(``runs/release-5.rst``), which rebuilt both layouts byte for byte; only the
+results of the timed BIST-bench runs are taken from it. Every figure
 names the run that made it. The runs are listed in ``runs/runs.csv``. SS is
 the slow corner, TT the typical and FF the fast one (see Timing views).
 
@@ -689,8 +690,11 @@ Not run and open
   routed delays at SS and at FF, with no failed timing check, when the tester
   drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
   and samples ``scan_out`` 1 ns before it (run ``revd-timed-1``). The bench's
-  BIST, table and ``bist_ctrl`` runs with routed delays are made only by the
-  release run ``release-5``, and no result of them is given here. Capture
+  BIST, table and ``bist_ctrl`` runs with routed delays pass at FF. At SS
+  each prints BENCH PASS but fails the timed runs' judgement of timing
+  checks, on checks at the first clock edge after the random start and, in
+  ``bist_ctrl_end``, one setup check 1 ps short at ``ctrl_write_pending``
+  (run ``release-5``, open in the README). Capture
   cycles and test patterns were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was
   not analysed.

@@ -1,13 +1,14 @@
 Release notes
 =============
 
-Release 1.0 of ``cuphea_lsc`` is revision A, built from its RTL. Every later
-revision is an ECO on the routed top of the revision before it, so the tile
-``lsc_tile``, the tables, the clock trunk and the floorplan stay those of
-release 1.0, and the released RTL and bench stay as they are. A release that
-changes a layout is built and signed off from a clean clone by ``make signoff
-SIGNOFF_OPTIONS=--release``. The README's targets table gives the figures of
-every revision side by side, and ``runs/runs.csv`` lists the runs.
+Release 1.0 of ``cuphea_lsc`` is revision A, built from its RTL. Revisions B
+and C are ECOs on the routed top of the revision before them. Revision D is a
+new layout of the top, built by the top's own flow from release 1.0's RTL
+with the patches of revisions B, C and D, and it is the only revision handed
+over for use. The tile ``lsc_tile`` is that of release 1.0 in every revision,
+and the released RTL and bench stay as they are. A release that changes a
+layout is built and signed off from a clean clone by ``make signoff
+SIGNOFF_OPTIONS=--release``. ``runs/runs.csv`` lists the runs.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,10 @@ every revision side by side, and ``runs/runs.csv`` lists the runs.
      - revision
      - commit
      - released by
+   * - 1.3
+     - D
+     - 0a1d658
+     - run ``release-5``
    * - 1.2
      - C
      - 7cc546a
@@ -32,6 +37,68 @@ every revision side by side, and ``runs/runs.csv`` lists the runs.
      - A
      - e352be0
      - run ``release-1``
+
+Release 1.3 (revision D)
+------------------------
+
+Release 1.3 is revision D. It mends two defects at the ports of every
+earlier revision and three places where the block was weaker than the
+statement of work asks:
+
+- The SM arbiter's pointer moved on one tile a cycle while the L1 output
+  queue was full, so with ``l1_req_ready`` high in one cycle of every two,
+  four, six or eight, some tiles were never granted (``revd-bench-1``: tiles
+  0 to 3 took 0, 200, 0 and 200 of 400 requests). The pointer now moves only
+  on edges that can grant, and every tile that holds a request waits for at
+  most three requests of the others (Interface, section Passes).
+- A TAP reset after the core reset, from a data-register state that an idle
+  TCK may leave at power-up, passed Update-DR and raised the BIST request,
+  which started a run or set ``bist_refused``. The TAP now applies a
+  ``BIST`` or ``SCAN_CFG`` update on the next rising edge of TCK with
+  ``tap_tms`` low, which a reset never has (Interface, section Test access
+  port).
+- Release 1.0 and revision B kept the BIST start race of release 1.2's
+  notes. Revision D keeps revision C's mend, and the earlier revisions are no
+  longer handed over, so every revision handed over has it.
+- The top's scan chains crossed between the strip taps of the core clock
+  trunk without a lockup latch. The stitch now chooses each core-clock sink's
+  tap, the trunk follows that choice, and a lockup latch stands at every
+  change of tap (8 in the top's chains; Scan, section Top chains).
+- ``tap_tms`` and ``tap_tdi`` were timed from the rising edge of TCK. They
+  are timed from the falling edge in every mode, which leaves 2 ns inside
+  the block, and the hand-off constraints carry the edge.
+- The four-state netlist check now resets the TAP both while ``rst_n`` is
+  low and 100 core cycles after it rises, and fails on revision C in the
+  second order (``fourstate-2``).
+
+``ID`` reads ``0x4C534304`` and ``IDCODE`` ``0x4C5A0001``. The ports, the
+other registers, latency, throughput and every mode are those of revision C.
+``eco/revd/`` holds the RTL patch and the bench patch, with the tests
+``fairness`` and ``tap_power_up``, each of which fails on revision C.
+Because the scan chains change, revision D is laid out anew rather than by an
+ECO: ``make top-final`` builds it from synthesis with the floorplan, grid,
+trunk and settings of release 1.0. The ECO scripts and make files of
+revisions B and C (``revb.mk``, ``revc.mk``, ``flow/cuphea_lsc_revb/``,
+``flow/cuphea_lsc_revc/`` and the ECO procedures in ``flow/cuphea_lsc/``)
+stay in the tree outside the build and CI, and run at commit 7cc546a.
+
+Run ``release-5`` (``runs/release-5.rst``) cloned 0a1d658 into an empty
+folder and ran ``make signoff SIGNOFF_OPTIONS=--release``. It rebuilt the
+tile and revision D's top byte for byte (``tile-route-3``, ``revd-route-1``),
+and both levels give SIGNOFF PASS with the release bars. Of its 45 steps 38
+passed and 7 failed, in 1 h 50 min. Every
+check of the project's own passed but the block bench's timed runs at SS,
+which stand in ``signoff/pending`` and in the README's list of what is open,
+and the bad case of the timed runs' watched flops, which named release 1.0's
+watched flop and is mended after the release (``watch-3``). At seed 1 every
+SS run fails on 27 timing checks at the first clock edge after the random
+start, and ``bist_ctrl_end`` also on one setup check 1 ps short at
+``ctrl_write_pending``, while each run prints BENCH PASS and every FF run
+passes.
+
+Signed off: the tile ``lsc_tile`` and revision D's block ``cuphea_lsc``,
+each SIGNOFF PASS with ``--release``. Not signed off in full, because those
+timed runs fail.
 
 Release 1.2 (revision C)
 ------------------------
@@ -209,26 +276,46 @@ Closed:
 Known weaknesses
 ----------------
 
-They hold for every revision, unless an item names some. Each names the run
-or the reading that found it.
+They hold for revision D, unless an item names another revision. Each names
+the run or the reading that found it.
 
+- Revision D applies a ``BIST`` or ``SCAN_CFG`` update on the next rising
+  edge of TCK with ``tap_tms`` low, not on the falling edge in Update-DR at
+  which IEEE 1149.1 updates its own registers. A test program that leaves
+  Update-DR through Select-DR-Scan sees the setting at the next Capture-DR
+  or Capture-IR (Interface, section Test access port; ``tap_power_up``
+  checks that such an update still acts, not on which edge).
+- The top's lockup latches stand at the changes between the trunk's four
+  strip taps and the fabric clock. Below a tap the tree builder's own
+  buffers form further branches, which the chains cross without a latch;
+  their shift hold rests on sign-off's shift mode and the timed shift
+  (``revd-signoff-1``, ``revd-timed-1``).
+- The arbiter's bound of three requests holds for tiles whose table has a
+  free entry; a tile with a full table is not eligible (Interface, section
+  Passes). The bench's ``fairness`` judges from the ports when a tile holds
+  a request (13 edges after its pass), and its share tolerance of two
+  requests is its own choice (``revd-bench-1``).
+- The tests ``fairness`` and ``tap_power_up`` run on the RTL and, in
+  sign-off's netlist simulation, on the final netlist without delays. They
+  are not among the timed runs.
+- The four-state netlist check's second order loads the TAP's state, its
+  instruction (``BIST``), ``request`` and ``scan_mode`` with known values and
+  leaves the shift register unknown, so it covers a power-up under ``BIST``
+  with the request low only (``fourstate-2``).
+- The wait states of an AHB-Lite access that needs the core (4 to 15 fabric
+  cycles) and the edge on which a pass's error bit is set are derived from
+  the RTL in the interface manual; no project bench measures them.
 - Release 1.0 and revision B break the interface manual in the BIST start
-  race (``bist-race-1``, ``bist-race-2``), and their block benches allow up
-  to four cycles of ``lane_ready`` in a BIST run, so they cannot see its
-  second path. The earlier reading that the passes taken in the race lose
-  their lane maps was false: with every table read back, none is lost in
-  either revision, though a request granted on the first edge after a run
-  is written in the first cycle in which tables 6 and 7 take writes again,
-  with no cycle to spare (``bist-race-2``).
-- Revision C: the outcomes of a TAP start just after a core reset against
-  the reload of ``CTRL``, of a start that waits when an enabling copy lands,
+  race (``bist-race-1``, ``bist-race-2``). They are no longer handed over.
+- Revisions C and D: the outcomes of a TAP start just after a core reset
+  against the reload of ``CTRL``, of a start that waits when an enabling copy lands,
   and of a pending-table read in the cycles around a run in which
   ``running`` is high but ``pt_rd_ready`` still open, were measured on the
   RTL by runs outside the project's benches when the interface manual was
   written. No project bench places a start at the reset boundary or a read
   in those cycles (design review, rows F2 and F3).
-- Revision C: the race bench and the block bench's new runs judge the RTL
-  and the final netlists; the race bench's sweep ran on the RTL only, and
+- Revisions C and D: the race bench and the block bench's runs of revision
+  C judge the RTL and the final netlists; the race bench's sweep ran on the RTL only, and
   only the block bench's runs ``bist_ctrl_start`` and ``bist_ctrl_end`` ran
   with the routed delays.
 - The netlist simulations without delays start every flop from a random
@@ -258,7 +345,10 @@ or the reading that found it.
 - Four mutant survivors at the top are equivalent at the ports. Two change
   only which tile is granted first after a reset or a reset shorter than its
   minimum, and two add reads of a table whose data no port shows
-  (``runs/top-signoff-3.rst``).
+  (``runs/top-signoff-3.rst``). Revision D's sign-off draw leaves four of
+  the same kinds: the reset value of the arbiter's pointer (survivor 103),
+  the SM port's reset in the logic of ``pt_free_read`` (28), and two table
+  read enables (105, 106) (``revd-signoff-1``).
 - The eight tile and table instances of the top are written out, not
   generated, which the duplicate finder reports. No run record keeps that
   report.
@@ -285,12 +375,7 @@ or the reading that found it.
   clear may take effect although the bus transfer ended with the reset.
   Revision C's run ``status_cut`` accepts either outcome for the named bit
   and checks that the other bits are kept (``revc-mutants-1``).
-- Revision C's layout needs new masks for every layer, because the released
-  layouts hold no spare cells (Revision C ECO plan, section Metal-only
-  change).
-- ``revc.mk`` repeats the shape of ``revb.mk``'s sources and synthesis
-  rules, which the duplicate finder reports; no run record keeps that
-  report.
+- Revision D is a new layout of the top and needs a full mask set.
 - Revision B's synthesized netlist (17,541 cells) differs from release
   1.0's (17,668) in logic that the patch does not touch. It serves only as
   the reference of the equivalence and four-state netlist checks, and the

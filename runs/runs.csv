@@ -85,3 +85,7 @@ revd-flat-1,all,aae45a5,flat timing of revision D in every mode at SS and FF: pa
 revd-timed-1,all,aae45a5,36-chain shift of revision D with routed delays at SS and FF: pass with 0 failed timing checks,,,,,,,revd-route-1.rst
 fourstate-2,cuphea_lsc,aae45a5,four-state netlist check with the TAP reset before and after rst_n: revision D 32 of 32 runs pass; revision C fails 4 of 32,,,,,,,revd-route-1.rst
 revd-handoff-1,all,aae45a5,hand-off views of revision D written and read back; TAP inputs from the falling edge of TCK,,,,,,,revd-route-1.rst
+release-5,all,0a1d658,make signoff SIGNOFF_OPTIONS=--release from a clean clone for revision D: SIGNOFF PASS for lsc_tile and cuphea_lsc with the release bars; 45 steps and 7 failed in 1 h 50 min (the six timed BIST-bench runs at SS on their timing checks and the watched flops' bad case); layouts byte for byte those of tile-route-3 and revd-route-1,+42.9 tile / +58.4 top / +41.6 flat,0,+5.8 tile / +9.4 top / +9.1 flat,0,0,10774 / 125550,release-5.rst
+seed2-table,cuphea_lsc,0a1d658,timed table run at SS at seed 2 by hand: PASS with no failed timing check (seed 1 fails 27 checks at the first clock edge),,,,,,,release-5.rst
+seed2-ctrl-end,cuphea_lsc,0a1d658,timed bist_ctrl_end run at SS at seed 2 by hand: FAIL on one setup check at ctrl_write_pending (1 ps) at 27.54 us and none at start-up,,,,,,,release-5.rst
+watch-3,cuphea_lsc,657cd05,watched flops' bad case on bist_ctrl_end at FF: the run fails on snapshot[14]'s checks with the pins named the other way round,,,,,,,release-5.rst
