@@ -305,6 +305,12 @@ the run or the reading that found it.
 - The wait states of an AHB-Lite access that needs the core (4 to 15 fabric
   cycles) and the edge on which a pass's error bit is set are derived from
   the RTL in the interface manual; no project bench measures them.
+- The block bench moves the fabric clock's phase before each timed ``CTRL``
+  write of ``bist_ctrl_start`` and ``bist_ctrl_end`` by a step that can
+  shorten one fabric cycle below the rated 2.0 ns (to 1.18 ns in
+  ``probe-1``). Without delays this changes nothing, but the timed shell's
+  clock delay of one nominal period does not follow it, which gives the
+  false setup check of ``bist_ctrl_end`` at SS (``release-5``).
 - Release 1.0 and revision B break the interface manual in the BIST start
   race (``bist-race-1``, ``bist-race-2``). They are no longer handed over.
 - Revisions C and D: the outcomes of a TAP start just after a core reset

@@ -69,18 +69,20 @@ first stages that the watched flops' rule does not set aside.
   those runs lies on a synchronizer's first stage.
 - ``bist_ctrl_end`` also fails one setup check at
   ``u_control.u_ahb_regs.ctrl_write_pending``, 1 ps short, at 27.53 us at
-  seed 1 and again at seed 2 (``seed2-ctrl-end``). The flop's D pin rose 29
-  ps after the bench's fabric edge and 35 ps before the register's. Its D is
-  a function of the AHB-Lite inputs only. A timing session on the same
-  parasitics, with the func constraints at SS, gives the path from
-  ``ahb_hready`` to that pin 640 ps of slack and the path to
-  ``ahb_hreadyout`` 810 ps, and the bench drives the address phase a quarter
-  period after its edge. The fabric edges of the RTL run at the same seed
-  are regular around that time. The cause is not found. The bench moves the
-  fabric clock's phase before each timed ``CTRL`` write by a step that can
-  shorten one fabric cycle by up to 0.9 ns, while the timed shell delays the
-  clock by one nominal period less its insertion; how the two meet at that
-  write was not traced.
+  seed 1 and again at seed 2 (``seed2-ctrl-end``). Its D is a function of
+  the AHB-Lite inputs only, and a timing session on the same parasitics, with
+  the func constraints at SS, gives the path from ``ahb_hready`` to that pin
+  640 ps of slack. A probe of the timed run (``probe-1``, the run's shell
+  with the clocks and the AHB-Lite inputs printed) shows the cause: before
+  the timed ``CTRL`` write, the bench moves the fabric clock's phase by
+  shortening its low phase to 0.18 ns (fall at 27,531.676 ns, rise at
+  27,531.854 ns), and drives the write's address phase 0.5 ns after that
+  edge. The timed shell delays ``hclk`` by one nominal period less its
+  insertion (1.486 ns), which aligns the registers' edges with the bench's
+  only while the clock is regular, so the register edge at 27,532.684 ns,
+  which belongs to the bench's edge at 27,530.676 ns, sees the new address
+  phase 35 ps after it arrives. The check is an artifact of a bench cycle
+  shorter than the rated fabric clock, which no timing constraint covers.
 - The FF runs pass, with the watched flop ``snapshot[14]`` set aside four
   times in ``bist_ctrl_end``.
 

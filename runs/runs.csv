@@ -89,3 +89,4 @@ release-5,all,0a1d658,make signoff SIGNOFF_OPTIONS=--release from a clean clone 
 seed2-table,cuphea_lsc,0a1d658,timed table run at SS at seed 2 by hand: PASS with no failed timing check (seed 1 fails 27 checks at the first clock edge),,,,,,,release-5.rst
 seed2-ctrl-end,cuphea_lsc,0a1d658,timed bist_ctrl_end run at SS at seed 2 by hand: FAIL on one setup check at ctrl_write_pending (1 ps) at 27.54 us and none at start-up,,,,,,,release-5.rst
 watch-3,cuphea_lsc,657cd05,watched flops' bad case on bist_ctrl_end at FF: the run fails on snapshot[14]'s checks with the pins named the other way round,,,,,,,release-5.rst
+probe-1,cuphea_lsc,0a1d658,timed bist_ctrl_end at SS with the clocks and AHB-Lite inputs printed: the bench shortens one fabric cycle to 1.18 ns before a timed CTRL write and the shell's clock delay does not follow; cause of the ctrl_write_pending check,,,,,,,release-5.rst

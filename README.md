@@ -77,11 +77,10 @@ Open:
   1.35 ns after the random start, in the SM port's spare entry and two sort
   registers of tile 1; the table run at seed 2 has none. `bist_ctrl_end` has
   besides one setup check 1 ps short at `ctrl_write_pending` at 27.53 us, at
-  seeds 1 and 2, although a timing session on the same parasitics gives the
-  paths into that register 640 ps of slack. The FF runs pass. The causes
-  are not proven; the bench's move of the fabric clock's phase, which can
-  shorten one fabric cycle, and the start from random flop values are the
-  leads (`runs/release-5.rst`).
+  seeds 1 and 2. A probe traced that one to the bench: before a timed `CTRL`
+  write it shortens one fabric cycle to move the clock's phase, which the
+  timed shell's clock delay of one nominal period does not follow. The FF
+  runs pass. The start-up checks are not traced yet (`runs/release-5.rst`).
 
 The [Release notes](doc/release_notes.rst), section Known weaknesses, list
 what revision D still lacks and where it was found.
