@@ -112,6 +112,10 @@ FOURSTATE_SIM = $(SIM_EXE) sim --threads $(or $(FOURSTATE_THREADS),4) -nospecify
 BIST_RACE_SIM = $(SIM_EXE) sim -f $$BIST_RACE_FILES --top lsc_bist_race_tb $$BIST_RACE_PLUSARGS -nospecify \
   --timescale 1ns/1ps --threads 1 --build-threads 1
 
+# The block bench on the RTL, for the bench's own bad cases, with
+# BENCH_FILES (file list) and BENCH_PLUSARGS set, without delays.
+BENCH_SIM = $(SIM_EXE) sim -f $$BENCH_FILES --top lsc_tb $$BENCH_PLUSARGS -nospecify --threads 2 --build-threads 2
+
 # Four-state simulation of the synthesized netlists, for
 # scripts/fourstate_netlist.py with FOURSTATE_FILES, FOURSTATE_TOP and
 # FOURSTATE_PLUSARGS set. It has no -initreg, so every flop of the kit starts
