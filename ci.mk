@@ -7,7 +7,7 @@ CI_BUILD := $(shell realpath -m build)
 CI_LOGS = $(CI_BUILD)/ci-logs
 CI_EQUIVALENCE = $(CI_BUILD)/ci-equivalence
 
-CI_STEPS = ci-function ci-bist-race \
+CI_STEPS = ci-function ci-bist-race bench-cycles-bad \
   tile-place tile-check-floorplan tile-check-floorplan-bad top-check-floorplan-bad \
   tile-place-equivalence tile-place-equivalence-bad \
   tile-vt-share vt-share-bad \
@@ -57,6 +57,33 @@ ci-function: top-sources
 
 ci-bist-race:
 	$(MAKE) --no-print-directory bist-race
+
+# The bench's clock check on a bench that breaks it: revision D's bench with
+# the CTRL write placement of release 1.3, which moved the phase of hclk by
+# cutting one low phase to as little as a twentieth of a period. The run
+# bist_ctrl_end must fail, and only on cycles of hclk shorter than 2 ns.
+BENCH_CYCLES_BAD = $(CI_BUILD)/bench-cycles-bad
+BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench-cycles-bad
+bench-cycles-bad: $(REVD_STAMP)
+	rm -rf $(BENCH_CYCLES_BAD) && mkdir -p $(BENCH_CYCLES_BAD)
+	sed -e 's/edge_ns - 2\.0 \* fabric_ns/edge_ns - 1.55 * fabric_ns/' $(REVISION_BENCH) > $(BENCH_CYCLES_BAD)/lsc_tb.sv
+	@moved=$$(grep -c 'edge_ns - 1\.55 \* fabric_ns' $(BENCH_CYCLES_BAD)/lsc_tb.sv); \
+	if [ $$moved -ne 2 ]; then echo "the bench's CTRL write placement was not found ($$moved lines)"; exit 1; fi
+	printf '%s\n' '-f $(REVISION_RTL)/top/files.f' sim/fakeregfile_128x64.sv '-v $(BENCH_CELLS)' \
+	  model/lsc_model_pkg.sv $(BENCH_CYCLES_BAD)/lsc_tb.sv > $(BENCH_CYCLES_BAD)/files.f
+	@BENCH_FILES=$(BENCH_CYCLES_BAD)/files.f; BENCH_PLUSARGS='+test=bist_ctrl_end +seed=1'; \
+	$(BENCH_SIM) > $(BENCH_CYCLES_BAD)/bench.log 2>&1; \
+	status=$$?; log=$(BENCH_CYCLES_BAD)/bench.log; \
+	grep -e '^note: shortest cycles' -e '^BENCH PASS' -e '^BENCH FAIL:' $$log; \
+	failures=$$(grep -c '^BENCH FAIL at' $$log); \
+	short=$$(grep -c '^BENCH FAIL at .*: bench: a cycle of hclk from .* shorter than its rated 2\.000 ns$$' $$log); \
+	if grep -q '^BENCH FAIL: ' $$log && [ $$failures -gt 0 ] && [ $$short -eq $$failures ]; then \
+	  echo "all $$failures failures are cycles of hclk shorter than its rated period, as they must be (exit $$status)"; \
+	else \
+	  echo "the short cycles were not reported as expected (exit $$status, $$short of $$failures failures), log in $$log"; exit 1; \
+	fi
 
 # placed tile
 

@@ -73,6 +73,8 @@ tile-scan-shift                         4   1    1  tile-final
 flat-timing-bad                         2   2    2  tile-extract top-extract
 block-scan-shift-bad                    4   3    1  tile-final top-final tile-extract top-extract
 block-bist-netlist-bad                  4   3    1  tile-extract top-extract
+block-bist-timed-lead-bad               4   3    1  tile-extract top-extract top-sources
+bench-cycles-bad                        2   1    1  top-sources
 tile-check-floorplan                    1   1    1  tile-final
 top-check-floorplan                     1   1    1  top-final tile-views
 vt-share-final                          1   1    1  tile-extract top-extract

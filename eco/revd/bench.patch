@@ -57,7 +57,48 @@
    function automatic void fail(string why);
      bench_log::fail(why, core_edges);
    endfunction
-@@ -534,6 +551,7 @@
+@@ -475,6 +492,40 @@
+     end
+   endtask
+ 
++  // Every cycle of a generated clock, from rising edge to rising edge, lasts
++  // at least the clock's rated period, that of its constraints. Edges fall
++  // on whole picoseconds, so half a picosecond under the period is allowed
++  // for the rounding of real time, and a cycle 1 ps short fails.
++  localparam real CORE_RATED_NS = 0.943;
++  localparam real FABRIC_RATED_NS = 2.0;
++  localparam real TCK_RATED_NS = 20.0;
++  real clk_rise_ns = -1.0;
++  real hclk_rise_ns = -1.0;
++  real tck_rise_ns = -1.0;
++  real clk_shortest_ns = 0.0;
++  real hclk_shortest_ns = 0.0;
++  real tck_shortest_ns = 0.0;
++  int short_cycles = 0;
++
++  function automatic void judge_cycle(string name, real rated_ns, ref real rise_ns, ref real shortest_ns);
++    real cycle_ns;
++    if (rise_ns >= 0.0) begin
++      cycle_ns = $realtime - rise_ns;
++      if (shortest_ns == 0.0 || cycle_ns < shortest_ns)
++        shortest_ns = cycle_ns;
++      if (cycle_ns < rated_ns - 0.0005) begin
++        short_cycles++;
++        fail($sformatf("bench: a cycle of %0s from %0.3f ns lasts %0.3f ns, shorter than its rated %0.3f ns",
++                       name, rise_ns, cycle_ns, rated_ns));
++      end
++    end
++    rise_ns = $realtime;
++  endfunction
++
++  always @(posedge clk) judge_cycle("clk", CORE_RATED_NS, clk_rise_ns, clk_shortest_ns);
++  always @(posedge hclk) judge_cycle("hclk", FABRIC_RATED_NS, hclk_rise_ns, hclk_shortest_ns);
++  always @(posedge tck) judge_cycle("tck", TCK_RATED_NS, tck_rise_ns, tck_shortest_ns);
++
+   // time slots: the design moves on rising edges, the test and drivers after
+   // them, and the monitors sample on falling edges
+   task automatic cycles(int count);
+@@ -534,6 +585,7 @@
          READY_BUDGET: l1_req_ready[sm] = ready_budget[sm] > 0;
          READY_AT: l1_req_ready[sm] = core_edges + 1 == ready_edge[sm];
          READY_PAIR: l1_req_ready[sm] = core_edges + 1 == ready_edge[sm] || core_edges == ready_edge[sm];
@@ -65,7 +106,7 @@
          default: l1_req_ready[sm] = 1'b0;
        endcase
  
-@@ -671,6 +689,8 @@
+@@ -671,6 +723,8 @@
      count_expect[sm]++;
      if (util_on)
        util_count[sm]++;
@@ -74,7 +115,7 @@
      if (tag !== head.request.tag || sector !== head.request.sector || bytes !== head.request.bytes || wtag !== head.request.wtag)
        fail($sformatf("SM %0d tile %0d: request %0s differs from the model's %0s (pass taken on edge %0d)", sm, tile,
                       $sformatf("tag %011h sector %h wtag %02h bytes %032h", tag, sector, wtag, bytes),
-@@ -817,6 +837,9 @@
+@@ -817,6 +871,9 @@
        lane_taken_last[tile] = lane_valid[tile] && lane_ready[tile] === 1'b1;
      end
  
@@ -84,7 +125,7 @@
      // requests
      for (int sm = 0; sm < 2; sm++) begin
        if (slot_check[sm] && l1_req_ready[sm] && l1_req_valid[sm] === 1'b0 && reset_samples == 0 &&
-@@ -892,6 +915,37 @@
+@@ -892,6 +949,37 @@
        full_last_edge = edge_index;
    endfunction
  
@@ -122,7 +163,7 @@
    // BIST runs at the ports: both pt_rd_ready low with the core out of
    // reset, from cycle F until cycle G. A start taken by the core in cycle A
    // lowers pt_rd_ready from A+4, and a run whose bist_active falls in cycle
-@@ -2300,6 +2354,81 @@
+@@ -2300,6 +2388,81 @@
      check_counters("back pressure");
    endtask
  
@@ -204,7 +245,33 @@
    // partly active passes and error cases
    task automatic test_partial();
      stimulus::make_work_tags(48);
-@@ -4241,6 +4370,239 @@
+@@ -3728,8 +3891,9 @@
+   endfunction
+ 
+   // An AHB write of CTRL whose address phase starts at the given time. The
+-  // phase of hclk moves once, by less than a half period, so that a rising
+-  // edge falls a quarter period before it.
++  // phase of hclk moves once, by stretching one low phase by less than a
++  // period, so that a rising edge falls a quarter period before it; no cycle
++  // of hclk is shorter than its rated period.
+   task automatic write_ctrl_at(real at_ns, logic [7:0] value);
+     real edge_ns;
+     logic [31:0] data;
+@@ -3737,11 +3901,11 @@
+     int waits;
+     bit aborted;
+     edge_ns = at_ns - fabric_ns / 4.0;
+-    if (edge_ns - 1.55 * fabric_ns < $realtime) begin
++    if (edge_ns - 2.0 * fabric_ns < $realtime) begin
+       fail($sformatf("bench: a CTRL write placed at %0.3f ns comes too soon", at_ns));
+       return;
+     end
+-    #(edge_ns - 1.55 * fabric_ns - $realtime);
++    #(edge_ns - 2.0 * fabric_ns - $realtime);
+     @(posedge hclk);
+     fabric_step_ns = edge_ns - $realtime - fabric_ns;
+     @(posedge hclk);
+@@ -4241,6 +4405,239 @@
      check_status("end of the TAP running run");
    endtask
  
@@ -444,7 +511,7 @@
    // STATUS clears cut by hresetn
    // The write data changes as the reset comes, as it may from a master that
    // is reset too. The core may take the clear or not, but it must never
-@@ -4317,6 +4679,7 @@
+@@ -4317,6 +4714,7 @@
      util_on = 1'b0;
      util_cycles = 0;
      snapshot_waits_worst = 0;
@@ -452,7 +519,7 @@
      bist_windows = 0;
      bist_length = 0;
      bist_open = 1'b0;
-@@ -4363,6 +4726,7 @@
+@@ -4363,6 +4761,7 @@
        ready_pattern[sm] = '1;
        ready_budget[sm] = 0;
        ready_edge[sm] = 0;
@@ -460,7 +527,7 @@
        edges_recorded[sm] = 1'b0;
        slot_check[sm] = 1'b0;
        slot_tile[sm] = 0;
-@@ -4448,6 +4812,8 @@
+@@ -4448,6 +4847,8 @@
        "bist_ctrl_end": return 80000.0;
        "wtag_bits": return 100000.0;
        "status_cut": return 60000.0;
@@ -469,7 +536,7 @@
        default: return 20000.0;
      endcase
    endfunction
-@@ -4480,7 +4846,7 @@
+@@ -4480,7 +4881,7 @@
      watchdog_ns = 0.0;
      foreach (tests[i]) begin
        if (tests[i] inside {"resets", "reset_sweep", "bist", "bist_fault", "refusal", "bist_ctrl_start", "bist_ctrl_end",
@@ -478,7 +545,7 @@
          bist_allowed = 1'b1;
        watchdog_ns += test_watchdog_ns(tests[i]);
      end
-@@ -4510,6 +4876,8 @@
+@@ -4510,6 +4911,8 @@
          "wtag_bits": test_wtag_bits();
          "tap_running": test_tap_running();
          "status_cut": test_status_cut();
@@ -487,7 +554,7 @@
          default: fail($sformatf("unknown test %0s", tests[i]));
        endcase
      end
-@@ -4525,6 +4893,7 @@
+@@ -4525,6 +4928,7 @@
      skid_rule = '0;
      tck_on = 1'b1;
      tap_detour = 1'b0;
@@ -495,3 +562,12 @@
      for (int sm = 0; sm < 2; sm++) begin
        ready_mode[sm] = READY_ALWAYS;
        slot_check[sm] = 1'b0;
+@@ -4556,6 +4960,8 @@
+                    snapshot_waits_worst, $realtime / 1000.0));
+     note($sformatf("a table full with its tile waiting: sure in %0d cycles, possible in %0d more",
+                    full_sure_cycles, full_doubt_cycles));
++    note($sformatf("shortest cycles: clk %0.3f ns, hclk %0.3f ns, tck %0.3f ns; %0d shorter than rated",
++                   clk_shortest_ns, hclk_shortest_ns, tck_shortest_ns, short_cycles));
+     if (bench_log::errors != 0)
+       $display("BENCH FAIL: %0d checks failed in run %0s", bench_log::errors, test_name);
+     else
