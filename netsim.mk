@@ -234,6 +234,24 @@ block-bist-timed-watch-bad: $(call block_sdf,FF)
 	  echo "the checks on the watched flop were not counted as expected (exit $$status)"; exit 1; \
 	fi
 
+# The timed shell holds each led clock low until its lead has passed, since
+# the bench starts every clock low. A lead on tap_tms, which the bench starts
+# high, must stop the run before the bench gives a verdict.
+BLOCK_LEAD_BAD = $(BLOCK_TIMED_BUILD)-lead-bad
+
+.PHONY: block-bist-timed-lead-bad
+block-bist-timed-lead-bad:
+	rm -rf $(BLOCK_LEAD_BAD) && mkdir -p $(BLOCK_LEAD_BAD)
+	@output=$$($(BLOCK_BENCH) --netlist $(BLOCK_TOP_NETLIST) --work $(BLOCK_LEAD_BAD) --lead tap_tms=0.5 \
+	  --test table --seed 1); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^run table seed 1: FAIL (could not run: no bench verdict' \
+	  && grep -q 'shell: tap_tms is not low at the start' $(BLOCK_LEAD_BAD)/table-1.log; then \
+	  echo "a lead on an input that starts high stops the run, as it must"; \
+	else \
+	  echo "the lead on tap_tms was not refused as expected (exit $$status)"; exit 1; \
+	fi
+
 # scan shift with delays
 
 # The tester samples scan_out 1 ns ahead of the next rising edge's mean

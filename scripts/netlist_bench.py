@@ -93,9 +93,16 @@ def write_shell(args, netlist_path, top, work):
     lines.extend(f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports)
     lines.append("")
     # A transport delay, since the lead is longer than the clock's pulses.
+    # The bench starts every clock low, and the delayed copy holds that level
+    # until the lead has passed: left unknown, it would leave the block's
+    # clock unknown for a lead and an insertion, and every flop whose data
+    # settled from the random start in that time would turn unknown. A port
+    # that is not low once time 0 has passed stops the run.
     for port, lead in sorted(leads.items()):
-        lines.append(f"  reg {port}_led;")
+        lines.append(f"  reg {port}_led = 1'b0;")
         lines.append(f"  always @({port}) {port}_led <= #{lead:.3f} {port};")
+        lines.append(f"  initial #0.001 if ({port} !== 1'b0) "
+                     f"$fatal(1, \"shell: {port} is not low at the start, so its delayed copy would not follow it\");")
     lines.append("")
     connections = ",\n".join(f"    .{name}({name + '_led' if name in leads else name})" for name in names)
     lines.append(f"  {routed} u_routed (\n{connections}\n  );")
