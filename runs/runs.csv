@@ -90,3 +90,7 @@ seed2-table,cuphea_lsc,0a1d658,timed table run at SS at seed 2 by hand: PASS wit
 seed2-ctrl-end,cuphea_lsc,0a1d658,timed bist_ctrl_end run at SS at seed 2 by hand: FAIL on one setup check at ctrl_write_pending (1 ps) at 27.54 us and none at start-up,,,,,,,release-5.rst
 watch-3,cuphea_lsc,657cd05,watched flops' bad case on bist_ctrl_end at FF: the run fails on snapshot[14]'s checks with the pins named the other way round,,,,,,,release-5.rst
 probe-1,cuphea_lsc,0a1d658,timed bist_ctrl_end at SS with the clocks and AHB-Lite inputs printed: the bench shortens one fabric cycle to 1.18 ns before a timed CTRL write and the shell's clock delay does not follow; cause of the ctrl_write_pending check,,,,,,,release-5.rst
+probe-2,cuphea_lsc,0a1d658,timed SS table run at seed 1 again from release-5's files with the clocks and two flops printed and every net dumped for 1.4 ns: the shell's delayed clocks start unknown so 4843 flops turn unknown as the logic settles from the random start and the unknowns reach D pins at the first edge; cause of the 27 start-up checks,,,,,,,timed-mend-1.rst
+bench-cycles-1,cuphea_lsc,4f5d16d,block bench on revision D's RTL with the clock check: all 12 runs pass at seeds 1 to 3 with no cycle shorter than rated; with release 1.3's CTRL write placement bist_ctrl_end fails on 15 hclk cycles (shortest 1.179 ns) and refusal+bist_ctrl_start on 6,,,,,,,timed-mend-1.rst
+timed-mend-1,cuphea_lsc,022a9b6,layouts rebuilt byte for byte; timed table at SS and FF at seeds 1 to 3 and bist_fault and bist_ctrl_end at SS at seed 1 pass with no failed timing check; the watched flops' and the lead bad cases fail as they must,,,,,,,timed-mend-1.rst
+release-6,all,022a9b6,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.3.1 (revision D): 47 steps and 0 failed in 1 h 32 min; SIGNOFF PASS for lsc_tile and cuphea_lsc with the release bars; every timed run at SS and FF passes with no failed timing check; layouts byte for byte those of tile-route-3 and revd-route-1,+42.9 tile / +58.4 top / +41.6 flat,0,+5.8 tile / +9.4 top / +9.1 flat,0,0,10774 / 125550,release-6.rst
