@@ -17,8 +17,8 @@ top of run ``revd-route-1``, signed off as runs ``tile-signoff-8`` and
 byte for byte the one signed off in ``tile-signoff-4``, which gave the same
 figures. The top is a new layout, made by the top's flow from synthesis on
 with release 1.0's floorplan, pins, power grid and bumps. The clean-clone
-build and sign-off of the release is run ``release-5``
-(``runs/release-5.rst``), which rebuilt both layouts byte for byte; only the
+build and sign-off of the release is run ``release-6``
+(``runs/release-6.rst``), which rebuilt both layouts byte for byte; only the
 results of the timed BIST-bench runs are taken from it. Every figure
 names the run that made it. The runs are listed in ``runs/runs.csv``. SS is
 the slow corner, TT the typical and FF the fast one (see Timing views).
@@ -690,11 +690,8 @@ Not run and open
   routed delays at SS and at FF, with no failed timing check, when the tester
   drives ``scan_in`` 1 ns after the rising edge's arrival at the registers
   and samples ``scan_out`` 1 ns before it (run ``revd-timed-1``). The bench's
-  BIST, table and ``bist_ctrl`` runs with routed delays pass at FF. At SS
-  each prints BENCH PASS but fails the timed runs' judgement of timing
-  checks, on checks at the first clock edge after the random start and, in
-  ``bist_ctrl_end``, one setup check 1 ps short at ``ctrl_write_pending``
-  (run ``release-5``, open in the README). Capture
+  BIST, table and ``bist_ctrl`` runs with routed delays pass at SS and at FF
+  with no failed timing check, at seed 1 (run ``release-6``). Capture
   cycles and test patterns were not simulated (Scan, section Limits).
 - The offset between ``clk`` and ``hclk`` that the chip may add in shift was
   not analysed.
@@ -703,7 +700,10 @@ Not run and open
   simulations therefore start every flop from a random value, and the
   four-state netlist check loads the TAP's state flops (run ``fourstate-2``).
   A chip simulation of the block's netlist needs the same, or a known state
-  loaded into the TAP's flops.
+  loaded into the TAP's flops. It must also hold ``clk`` and ``hclk`` at a
+  known level from time 0: while a flop's clock is unknown, the kit's flop
+  model turns the flop unknown whenever its data changes, and with a random
+  start the data change as the logic settles (``runs/timed-mend-1.rst``).
 - No chip-level session read the views together. They were read back by the
   router and KLayout only, the netlist with supplies was linked but not
   compared by LVS, the block has no shift-mode timing model, and the TT

@@ -17,10 +17,14 @@ SIGNOFF_OPTIONS=--release``. ``runs/runs.csv`` lists the runs.
      - revision
      - commit
      - released by
+   * - 1.3.1
+     - D
+     - 022a9b6
+     - run ``release-6``
    * - 1.3
      - D
      - 0a1d658
-     - run ``release-5``
+     - run ``release-5``, not in full
    * - 1.2
      - C
      - 7cc546a
@@ -37,6 +41,35 @@ SIGNOFF_OPTIONS=--release``. ``runs/runs.csv`` lists the runs.
      - A
      - e352be0
      - run ``release-1``
+
+Release 1.3.1 (revision D)
+--------------------------
+
+Release 1.3.1 is revision D, commit 022a9b6, with release 1.3's RTL,
+constraints and layouts. It mends the two causes for which release 1.3's
+timed runs of the block bench failed at SS (``runs/timed-mend-1.rst``):
+
+- The timed runs' shell, which delays each clock input by a period less its
+  insertion, holds each delayed clock low from time 0, as the bench starts
+  every clock. The block's clocks are no longer unknown for the first
+  nanosecond, so no flop turns unknown as the logic settles from the random
+  start, and the first checked edge follows that start with the clocks low.
+  A port with a lead that does not start low stops the run
+  (``block-bist-timed-lead-bad``).
+- The block bench moves the phase of ``hclk`` before a timed ``CTRL`` write
+  of ``bist_ctrl_start`` and ``bist_ctrl_end`` only by stretching one low
+  phase. A new check of the bench fails a run on any cycle of ``clk``,
+  ``hclk`` or TCK shorter than its rated period (``bench-cycles-bad``).
+
+Run ``release-6`` (``runs/release-6.rst``) cloned 022a9b6 into an empty
+folder and ran ``make signoff SIGNOFF_OPTIONS=--release``. It rebuilt the
+tile and revision D's top byte for byte (``tile-route-3``, ``revd-route-1``),
+both levels give SIGNOFF PASS with the release bars, and all 47 steps
+passed in 1 h 32 min, every timed run at SS and FF among them.
+
+Signed off: the tile ``lsc_tile`` and revision D's block ``cuphea_lsc``,
+each SIGNOFF PASS with ``--release``, and every check of the project's own
+that ``make signoff`` runs.
 
 Release 1.3 (revision D)
 ------------------------
@@ -82,23 +115,10 @@ revisions B and C (``revb.mk``, ``revc.mk``, ``flow/cuphea_lsc_revb/``,
 ``flow/cuphea_lsc_revc/`` and the ECO procedures in ``flow/cuphea_lsc/``)
 stay in the tree outside the build and CI, and run at commit 7cc546a.
 
-Run ``release-5`` (``runs/release-5.rst``) cloned 0a1d658 into an empty
-folder and ran ``make signoff SIGNOFF_OPTIONS=--release``. It rebuilt the
-tile and revision D's top byte for byte (``tile-route-3``, ``revd-route-1``),
-and both levels give SIGNOFF PASS with the release bars. Of its 45 steps 38
-passed and 7 failed, in 1 h 50 min. Every
-check of the project's own passed but the block bench's timed runs at SS,
-which stand in ``signoff/pending`` and in the README's list of what is open,
-and the bad case of the timed runs' watched flops, which named release 1.0's
-watched flop and is mended after the release (``watch-3``). At seed 1 every
-SS run fails on 27 timing checks at the first clock edge after the random
-start, and ``bist_ctrl_end`` also on one setup check 1 ps short at
-``ctrl_write_pending``, while each run prints BENCH PASS and every FF run
-passes.
-
-Signed off: the tile ``lsc_tile`` and revision D's block ``cuphea_lsc``,
-each SIGNOFF PASS with ``--release``. Not signed off in full, because those
-timed runs fail.
+Run ``release-5`` (``runs/release-5.rst``) built release 1.3 from a clean
+clone of 0a1d658 and gave SIGNOFF PASS for both levels with the release
+bars, but the block bench's timed runs at SS failed their judgement, so
+release 1.3 was not signed off in full; release 1.3.1 supersedes it.
 
 Release 1.2 (revision C)
 ------------------------
@@ -305,12 +325,15 @@ the run or the reading that found it.
 - The wait states of an AHB-Lite access that needs the core (4 to 15 fabric
   cycles) and the edge on which a pass's error bit is set are derived from
   the RTL in the interface manual; no project bench measures them.
-- The block bench moves the fabric clock's phase before each timed ``CTRL``
-  write of ``bist_ctrl_start`` and ``bist_ctrl_end`` by a step that can
-  shorten one fabric cycle below the rated 2.0 ns (to 1.18 ns in
-  ``probe-1``). Without delays this changes nothing, but the timed shell's
-  clock delay of one nominal period does not follow it, which gives the
-  false setup check of ``bist_ctrl_end`` at SS (``release-5``).
+- The bench's clock check judges whole cycles, from rising edge to rising
+  edge, not the high and low phases. By reading the generators, no phase is
+  shorter than half its clock's period, since the only phase step stretches
+  a low phase (``bench-cycles-1``).
+- The timed runs start every flop from a random value with the clocks low,
+  and the first rising edge reaches the registers 1.35 ns later at SS. Logic
+  that had not settled from the random start by then would show as failed
+  checks at that edge, which fail the run; none did in ``release-6``. The
+  timed runs use seed 1 only.
 - Release 1.0 and revision B break the interface manual in the BIST start
   race (``bist-race-1``, ``bist-race-2``). They are no longer handed over.
 - Revisions C and D: the outcomes of a TAP start just after a core reset

@@ -18,7 +18,7 @@ of it.
 
 ## Targets and results
 
-Revision D (release 1.3) is the revision handed over for use. It is built
+Revision D (release 1.3.1) is the revision handed over for use. It is built
 from release 1.0's RTL with the patches of revisions B, C and D
 (`eco/`), and its top is laid out by the top's own flow. The tile is release
 1.0's, byte for byte. Release 1.0 and revisions B and C are no longer handed
@@ -47,7 +47,7 @@ figure that rests on them is an estimate.
 | static IR drop | 0.6% tile, 1.8% top | tile 0.22% on VDD and 0.19% on VSS, top 1.50% on VDD and 1.56% on VSS (bumps on a 50 um checkerboard) | `tile-signoff-8`, `revd-signoff-1` |
 | channels between tiles | at most 12 um | 6.21 um | `revd-route-1` (floorplan check) |
 | scan chains | 36, each within 10% of its level's mean, a lockup latch at every change of clock domain or branch | tile chains 2,734 and 2,735 flops, top chains 782 to 789 with 8 lockup latches (one at each change of strip tap or clock and at each end); all 36 shift on the final netlists without delays and with the routed delays at SS and FF | `revd-route-1`, `revd-timed-1` |
-| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table, `table_full`, `bist_ctrl_start`, `bist_ctrl_end` and workload runs pass on three seeds without delays, and every run with the routed delays at FF; with the routed delays at SS every run prints BENCH PASS but fails the timed runs' judgement of timing checks (open, below) | `release-5` |
+| BIST on the final routed netlist | passes | BIST, BIST with a faulty table, table, `table_full`, `bist_ctrl_start`, `bist_ctrl_end` and workload runs pass on three seeds without delays, and all but workload pass with the routed delays at SS and at FF with no failed timing check (seed 1) | `release-6` |
 | four-state after reset | no control output unknown | RTL, and synthesized netlists from every TAP state with the TAP reset before and after `rst_n` (32 runs) | `fourstate-2` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | `tile-signoff-8`, `revd-signoff-1` |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 29 and 17 | `tile-signoff-8`, `revd-signoff-1` |
@@ -55,32 +55,20 @@ figure that rests on them is an estimate.
 
 ## Signed off and open
 
-Commit 0a1d658 is release 1.3, revision D. Run `release-5` cloned it into an
-empty folder and ran `make signoff SIGNOFF_OPTIONS=--release`
-(`runs/release-5.rst`). It rebuilt the layouts of `tile-route-3` and
-`revd-route-1` byte for byte, and `lsc_tile` and `cuphea_lsc` each give
-SIGNOFF PASS with the release bars. Of its 45 steps 38 passed and 7 failed,
-in 1 h 50 min. The failed steps are the project's own: the timed BIST-bench
-runs at SS, listed below and in `signoff/pending`, and the bad case of the
-timed runs' watched flops, which named release 1.0's watched flop. Revision
-D is therefore not signed off in full. The commits after 0a1d658 change
-documents, run records, the pending list and that bad case, which now runs
-`bist_ctrl_end` at FF and fails on revision D's watched flop as it must
-(`watch-3`), and no layout, RTL, bench or other check. CI passed on a clean
-clone of 6b3cfa0 (18 steps, none failed, 1,008 s of steps).
+Commit 022a9b6 is release 1.3.1, revision D. Run `release-6` cloned it into
+an empty folder and ran `make signoff SIGNOFF_OPTIONS=--release`
+(`runs/release-6.rst`). It rebuilt the layouts of `tile-route-3` and
+`revd-route-1` byte for byte, `lsc_tile` and `cuphea_lsc` each give SIGNOFF
+PASS with the release bars, and all 47 steps passed in 1 h 32 min: the
+project's own checks on the final netlists and layouts, the timed BIST-bench
+and shift runs at SS and FF, the hand-off views and every bad case.
+Revision D is signed off in full. Release 1.3.1 has release 1.3's RTL,
+constraints and layouts; it changes the block bench's placement of a timed
+`CTRL` write and the start of the timed runs (`runs/timed-mend-1.rst`). The
+commits after 022a9b6 change documents and run records only. CI passed on a
+clean clone of da47907 (19 steps, none failed, 924 s of steps).
 
-Open:
-
-- The timed runs of the block bench at SS fail the project's judgement of
-  timing checks, though each prints BENCH PASS. At seed 1 every one of them
-  has the same 27 failed setup and hold checks at the first clock edge,
-  1.35 ns after the random start, in the SM port's spare entry and two sort
-  registers of tile 1; the table run at seed 2 has none. `bist_ctrl_end` has
-  besides one setup check 1 ps short at `ctrl_write_pending` at 27.53 us, at
-  seeds 1 and 2. A probe traced that one to the bench: before a timed `CTRL`
-  write it shortens one fabric cycle to move the clock's phase, which the
-  timed shell's clock delay of one nominal period does not follow. The FF
-  runs pass. The start-up checks are not traced yet (`runs/release-5.rst`).
+Open: nothing.
 
 The [Release notes](doc/release_notes.rst), section Known weaknesses, list
 what revision D still lacks and where it was found.
@@ -99,13 +87,15 @@ what revision D still lacks and where it was found.
 | `make flat-timing-bad`, `block-scan-shift-bad`, `block-bist-netlist-bad`, `tile-scan-shift-bad` | each of those checks seen to fail on a bad input |
 | `make tile-check-floorplan`, `top-check-floorplan`, `vt-share-final`, `fourstate` | floorplan rules, the SLVT share and the four-state check |
 | `make block-delays`, `block-scan-shift-timed`, `block-bist-timed` | delay files of the block at SS and FF from the final parasitics, and the shift and BIST runs with them (`block-bist-timed-SS-table` and the like run one run at one corner) |
-| `make block-delays-bad`, `block-scan-shift-timed-bad`, `block-bist-timed-bad`, `block-bist-timed-watch-bad`, `tile-scan-shift-timed-bad` | each timed run, and the judgement of the watched flop's checks, seen to fail on a bad input |
+| `make block-delays-bad`, `block-scan-shift-timed-bad`, `block-bist-timed-bad`, `block-bist-timed-watch-bad`, `block-bist-timed-lead-bad`, `tile-scan-shift-timed-bad` | each timed run, the judgement of the watched flop's checks and the timed shell's check that each delayed clock starts low, seen to fail on a bad input |
+| `make bench-cycles-bad` | the block bench's check that no clock cycle is shorter than its rated period, seen to fail on the CTRL write placement of release 1.3 |
 | `make fourstate-netlist`, `fourstate-netlist-bad` | the four-state check on the synthesized netlists, with the TAP reset before and after `rst_n`, and its bad case |
 | `make bist-race` | the BIST start race bench on revision D's RTL |
 | `make handoff`, `handoff-bad` | the hand-off views of both levels in `build/handoff/`, each read back, and broken copies seen to fail |
 
 `make ci` runs the function checks of the top (`signoff run --only
-lock,design,bench,coverage,mutants`), the BIST start race bench, the tile's
+lock,design,bench,coverage,mutants`), the BIST start race bench, the bench's
+clock check on a bench that breaks it, the tile's
 flow through placement with its floorplan check, the equivalence of the
 placed tile with the RTL, the SLVT share, the tile's flow to its views and
 the top's synthesis, the scan shift through the routed tile's chains,
