@@ -332,8 +332,9 @@ the run or the reading that found it.
 - The timed runs start every flop from a random value with the clocks low,
   and the first rising edge reaches the registers 1.35 ns later at SS. Logic
   that had not settled from the random start by then would show as failed
-  checks at that edge, which fail the run; none did in ``release-6``. The
-  timed runs use seed 1 only.
+  checks at that edge, which fail the run; none did in ``release-6``.
+  ``make signoff`` runs the timed runs at seed 1 only; seeds 2 and 3 ran
+  once, by hand (``timed-seeds-1``).
 - Release 1.0 and revision B break the interface manual in the BIST start
   race (``bist-race-1``, ``bist-race-2``). They are no longer handed over.
 - Revisions C and D: the outcomes of a TAP start just after a core reset

@@ -94,3 +94,4 @@ probe-2,cuphea_lsc,0a1d658,timed SS table run at seed 1 again from release-5's f
 bench-cycles-1,cuphea_lsc,4f5d16d,block bench on revision D's RTL with the clock check: all 12 runs pass at seeds 1 to 3 with no cycle shorter than rated; with release 1.3's CTRL write placement bist_ctrl_end fails on 15 hclk cycles (shortest 1.179 ns) and refusal+bist_ctrl_start on 6,,,,,,,timed-mend-1.rst
 timed-mend-1,cuphea_lsc,022a9b6,layouts rebuilt byte for byte; timed table at SS and FF at seeds 1 to 3 and bist_fault and bist_ctrl_end at SS at seed 1 pass with no failed timing check; the watched flops' and the lead bad cases fail as they must,,,,,,,timed-mend-1.rst
 release-6,all,022a9b6,make signoff SIGNOFF_OPTIONS=--release from a clean clone for release 1.3.1 (revision D): 47 steps and 0 failed in 1 h 32 min; SIGNOFF PASS for lsc_tile and cuphea_lsc with the release bars; every timed run at SS and FF passes with no failed timing check; layouts byte for byte those of tile-route-3 and revd-route-1,+42.9 tile / +58.4 top / +41.6 flat,0,+5.8 tile / +9.4 top / +9.1 flat,0,0,10774 / 125550,release-6.rst
+timed-seeds-1,cuphea_lsc,022a9b6,timed BIST / bist_fault / table_full / bist_ctrl_start / bist_ctrl_end runs at SS and FF at seeds 2 and 3 (20 runs): all pass with no failed timing check,,,,,,,timed-mend-1.rst

@@ -118,4 +118,25 @@ then the extraction and the delay files, and ran:
      - fails as it must: the shell stops the run at 1 ps
        (``shell: tap_tms is not low at the start``)
 
-The other timed runs ran in ``release-6`` only.
+After ``release-6``, the same working tree ran the timed runs that the
+release runs at seed 1 at seeds 2 and 3 as well (``timed-seeds-1``), twelve
+at a time at one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds 2 and 3, SS and FF
+   * - BIST
+     - pass, 5,711 to 6,130 s each
+   * - ``bist_fault``, ``table_full``, ``bist_ctrl_start``
+     - pass
+   * - ``bist_ctrl_end``
+     - pass; two to four checks at ``snapshot[14]`` set aside by the watched
+       flops' rule in three of the four runs
+   * - ``table`` (above)
+     - pass
+
+All 20 runs report no failed timing check outside the synchronizers' first
+stages. ``bist_ctrl_end`` at SS and seed 2, which failed at
+``ctrl_write_pending`` in ``release-5``, passes.
